@@ -1,0 +1,310 @@
+==========================================
+Seiana-BTA ray box-test array: interface
+==========================================
+
+.. ---------------------------------------------------------------------------
+.. interface.rst    Ports, registers, resets and ordering of bta
+.. ---------------------------------------------------------------------------
+
+1 Overview
+==========
+
+``bta`` tests one coherent group of 32 rays against one 8-wide BVH node at a
+time and returns one result per ray. The traversal unit sends nodes on the node
+port, and ray state for 1,024 rays is written through the ray-load and
+tmax-update ports. Results leave on a credited result port. A register port on
+its own 200 MHz clock gives control, status and per-bank conflict counters.
+
+This document gives what is seen at the pins. The arithmetic of a box test is
+specified in the design plan, section 4, and is the same for every result.
+
+2 Ports
+=======
+
+2.1 Core ports
+--------------
+
+Every core port is synchronous to ``clk``. Inputs are captured in a register
+at the pin and outputs are driven from a register, so no port has a
+combinational path through the block. The table lists the south-edge ports in
+pin order from west to east, bit 0 first within each bus.
+
+=============== ===== ===== ===================================================
+Port            Dir   Width Function
+=============== ===== ===== ===================================================
+``node_valid``  in    1     node transfer request
+``node_ready``  out   1     node transfer accepted when high with ``node_valid``
+``node_group``  in    5     ray group tested, rays ``32*group`` to ``32*group+31``
+``node_tag``    in    16    returned with each result of the node
+``node_data``   in    512   node word, section 3.1
+``ray_valid``   in    1     ray-load request
+``ray_ready``   out   1     ray load accepted
+``ray_slot``    in    10    slot written, group in [9:5], lane in [4:0]
+``ray_data``    in    256   ray word, section 3.2
+``tmax_valid``  in    1     tmax-update request
+``tmax_ready``  out   1     tmax update accepted
+``tmax_slot``   in    10    slot written
+``tmax_data``   in    64    tmin in [31:0], tmax in [63:32], FP32
+``res_valid``   out   1     one result in this cycle
+``res_credit``  in    1     one credit returned in this cycle
+``res_slot``    out   10    slot of the ray
+``res_tag``     out   16    tag of the node
+``res_hit``     out   8     bit i set when child i is hit
+``res_order``   out   24    child index per 3-bit field, nearest in [2:0]
+``res_dist``    out   16    entry distance of the nearest hit, section 3.3
+=============== ===== ===== ===================================================
+
+2.2 North-edge ports
+--------------------
+
+The register port, test, clock and reset pins are on the north edge.
+
+=============== ===== ===== ===================================================
+Port            Dir   Width Function
+=============== ===== ===== ===================================================
+``clk``         in    1     core clock, 1.45 GHz
+``rst_n``       in    1     core reset, active low
+``clk_reg``     in    1     register port clock, 200 MHz, asynchronous to ``clk``
+``rst_reg_n``   in    1     register port reset, active low
+``reg_req``     in    1     register access request, four-phase
+``reg_ack``     out   1     register access acknowledge
+``reg_write``   in    1     1 for a write, 0 for a read
+``reg_addr``    in    4     word address
+``reg_wdata``   in    32    write data
+``reg_rdata``   out   32    read data, valid while ``reg_ack`` is high
+``test_mode``   in    1     0 in functional mode, 1 in scan shift
+``scan_en``     in    1     scan shift enable
+``scan_in``     in    33    chain inputs, chains 0 to 31 on ``clk``, 32 on ``clk_reg``
+``scan_out``    out   33    chain outputs
+=============== ===== ===== ===================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. ``scan_out`` is
+driven low by the RTL and carries the chains after scan insertion.
+
+3 Formats
+=========
+
+3.1 Node word
+-------------
+
+A node holds the origin p of its quantized frame, one exponent per axis and
+six 8-bit planes per child. Child i's box on axis a spans
+``p_a + 2^(e_a-127) * qlo_a`` to ``p_a + 2^(e_a-127) * qhi_a``.
+
+================ ===================== =======================================
+Bits             Field                 Format
+================ ===================== =======================================
+[31:0]           p x                   FP32
+[63:32]          p y                   FP32
+[95:64]          p z                   FP32
+[103:96]         e x                   unsigned, bias 127
+[111:104]        e y                   unsigned, bias 127
+[119:112]        e z                   unsigned, bias 127
+[127:120]        valid mask            bit i for child i
+[128+48i +: 48]  child i planes        qlo x, y, z, then qhi x, y, z, 8 bits
+                                       each from the low end
+================ ===================== =======================================
+
+3.2 Ray word
+------------
+
+A ray word holds the origin o, the inverse direction d and the interval
+[tmin, tmax], all FP32. The same layout is kept in the ray-state memories.
+
+============ ============ =========
+Bits         Field        Field memory
+============ ============ =========
+[95:0]       o x, y, z    0, 1, 2 (low half)
+[191:96]     d x, y, z    0, 1, 2 (high half)
+[223:192]    tmin         3 (low half)
+[255:224]    tmax         3 (high half)
+============ ============ =========
+
+3.3 Result
+----------
+
+``res_hit`` bit i is set when child i is valid and its box is hit (design
+plan, section 4). ``res_order`` lists the eight child indices, hit children
+first by ascending entry distance, then the missed children, with ties and
+misses in ascending index. ``res_dist`` is the entry distance of the first
+child in that order, as the upper 16 bits of an FP32 number (sign, 8-bit
+exponent, 7-bit fraction) rounded toward minus infinity, and +infinity
+(0x7F80) when no child is hit. It is never larger than the exact entry
+distance.
+
+4 Transfers
+===========
+
+4.1 Valid/ready ports
+---------------------
+
+A transfer takes place in every cycle in which valid and ready are both high
+at the rising edge of ``clk``. The sender must hold its data stable only in
+that cycle. Ready may be high while valid is low, and valid may rise without
+waiting for ready. Every transfer is accepted and never lost.
+
+``node_ready`` is low when the 64-entry node queue cannot take another node.
+``ray_ready`` and ``tmax_ready`` are low when the write queue of the bank of
+the last accepted write is full, so a port may stall for a few cycles under
+bank conflicts.
+
+4.2 Results and credits
+-----------------------
+
+The block holds a credit counter that is set to ``RESULT_CREDITS`` (16 by
+default) by the core reset, because the result receiver is reset by the same
+``rst_n``. Every cycle with ``res_valid`` high uses one credit, every cycle
+with ``res_credit`` high returns one, and ``res_valid`` is never high while
+the counter is zero. Credit pulses are ignored while the core is in reset. The
+receiver must never return more credits than it has taken.
+
+Every ray of every accepted node gives exactly one result. Results carry
+``res_slot`` and ``res_tag`` and their order is free. On an idle block results
+leave in the order of the rays' lanes, at most one per cycle.
+
+4.3 Latency and throughput
+--------------------------
+
+The latency figures below hold on an idle block (node queue empty, no node in
+progress, no write pending, all credits held) with the default ``ROWS`` of 2.
+
+====================================================== =======
+Event                                                  Cycle
+====================================================== =======
+node accepted (``node_valid`` and ``node_ready`` high) n
+ray-state read of lane 0                               n + 10
+``res_valid`` high for lane 0                          n + 28
+``res_valid`` high for lane k, no bank conflict        n + 28 + k
+====================================================== =======
+
+The 18 cycles from the ray-state read to ``res_valid`` are fixed by the
+pipeline and hold for every ray, whatever the traffic. With credits returned
+at once and no writes, a stream of nodes takes 32 cycles per node, with no gap
+between nodes. With ``ROWS`` = 1 a node takes 64 cycles.
+
+5 Ordering and conflicts
+========================
+
+The ray state is held in four banks. Slot s lives in bank ``s[1:0]`` at
+address ``s[9:2]``, so the 32 rays of a group spread eight to a bank. A bank
+serves one access per cycle. A ray read needs all four field memories of a
+bank, a ray load writes all four, and a tmax update writes field memory 3.
+
+Writes to a bank are applied in the order the ports accepted them. A write
+takes the bank ahead of a read, unless the read of that bank was displaced in
+the cycle before, so a bank applies at least one write every two cycles while
+writes wait. Each displaced read adds one to that bank's conflict counter.
+
+The outcome where two requests meet on one slot or resource is given below.
+
+=== ============================================== ==============================================
+No. Case                                           Outcome
+=== ============================================== ==============================================
+1   A write accepted in or before the cycle in     Every read of that node sees it. The node's
+    which a node is accepted                       first read waits until every such write has
+                                                   been applied.
+2   A write to slot s accepted after a node of     The node's read of s sees the old or the new
+    the same group is accepted and before its      state, and either result is correct.
+    last read
+3   Ray load and tmax update to one slot in one    The update counts as the older, so the loaded
+    cycle                                          ray stands, tmin and tmax included.
+4   Ray load and tmax update to two slots of one   Both are applied, the update first.
+    bank in one cycle
+5   Two writes to one slot in different cycles     The later accepted write stands.
+6   A write and a read meet on one bank            Section 5, first paragraph; the read is
+                                                   displaced and retried in the next cycle.
+7   Results of two rows ready in one cycle         Both are kept; the order at the port is free.
+8   Register write and a counter increment in one  CTRL takes the written value; a clear and an
+    cycle                                          increment in one cycle leave zero.
+=== ============================================== ==============================================
+
+6 Registers
+===========
+
+6.1 Access
+----------
+
+The register port is a four-phase handshake on ``clk_reg``. The master raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds them until ``reg_ack`` rises. The block captures the request on the
+first ``clk_reg`` edge that sees ``reg_req`` high, performs the access in the
+core domain and raises ``reg_ack``. ``reg_rdata`` holds the value read while
+``reg_ack`` is high (zero for a write). The master then drops ``reg_req``, and
+the block drops ``reg_ack`` once the core has seen the request fall. The
+master must not raise ``reg_req`` again before ``reg_ack`` is low. An access
+takes about 3 ``clk_reg`` cycles and 4 ``clk`` cycles from ``reg_req`` to
+``reg_ack``.
+
+6.2 Map
+-------
+
+Every register is 32 bits. Writes to read-only words are ignored and unused
+addresses read zero.
+
+====== =========== ====== ======= ================================================
+Addr   Name        Access Reset   Content
+====== =========== ====== ======= ================================================
+0      CTRL        RW     0x3     [0] enable, [1] count enable, [2] clear counters
+                                  (write 1, reads 0)
+1      STATUS      RO     0x80    [6:0] node queue occupancy, [7] idle
+2 to 5 CONFLICTS0  RO     0       saturating count of displaced reads in banks
+       to 3                       0 to 3
+====== =========== ====== ======= ================================================
+
+Clearing enable lets the node in progress finish and starts no new one. Nodes
+are still accepted into the queue while it has room. Counters count only while
+count enable is set. A write with bit 2 set clears all four counters, and a
+clear and an increment in one cycle leave zero. Idle is set when the node
+queue is empty, no node is in progress and no result is pending in the block.
+Occupancy counts nodes accepted and not yet started.
+
+7 Resets
+========
+
+7.1 Behaviour
+-------------
+
+Each domain has its own active-low reset. A port reset is taken into its
+domain through a two-flop synchronizer, on both edges, so the internal reset
+changes only on its own clock and reaches every flop as a synchronous path.
+The internal reset therefore starts two cycles after the pin falls and ends two
+cycles after it rises. In test mode the port reset is used directly.
+
+While a domain is in reset, no port of that domain accepts a transfer. The
+three ready outputs and ``res_valid`` are low during the core reset and until
+the core can accept, and ``reg_ack`` is low during the register-port reset.
+The first transfer can be accepted in the first cycle in which ready is high
+after the reset ends.
+
+A core reset alone clears the node queue, the pipelines, the write queues,
+the result buffers, CTRL, and the counters, and sets the credit counter to
+``RESULT_CREDITS``. Ray state in the memories is kept, except that a write
+accepted before the reset may or may not be applied. A register access whose
+request reaches the core during its reset completes after the reset, and a
+write may then be applied twice. An access whose acknowledge had already left
+the core may complete during the reset, and its write is then undone by the
+reset. The core's read-data hold register is not reset, so ``reg_rdata`` stays
+stable until the request falls.
+
+A register-port reset alone drops any open access, whose write may or may not
+be applied, and leaves the core running.
+
+7.2 Minimum length
+------------------
+
+Each reset must stay low long enough for the handshake between the domains to
+settle. After a core reset the core must see the current level of
+``reg_req``, which takes up to 4 ``clk_reg`` cycles (20 ns) from the last
+acknowledge plus the core's own synchronizer of 3 ``clk`` cycles. After a
+register-port reset the core must see the request fall and drop its
+acknowledge, which the register side sees after the same time.
+
+============== ========= ==================================================
+Reset          Minimum   Derivation
+============== ========= ==================================================
+``rst_n``      25 ns     4 ``clk_reg`` cycles plus 3 ``clk`` cycles, rounded up
+``rst_reg_n``  25 ns     the same handshake seen from the register side
+============== ========= ==================================================
+
+Both resets may be applied together, and each may be applied alone while the
+other domain runs.

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# bta.limits.toml    Specification limits for the bta level
+# ----------------------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+cells = 168000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x64 = 2.5
+fakeram7_64x256 = 2.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.68965
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.port]]
+name = "node_*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "ray_*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "tmax_*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.280]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[goal]]
+figure = "bench_cycles_per_node"
+max = 32.0
