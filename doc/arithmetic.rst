@@ -49,9 +49,12 @@ nonzero and below 2^-126 in magnitude (it would be subnormal).
 3.2 Product
 -----------
 
-Where ``d_a`` is finite, ``A_a = RNE(D_a * d_a)`` in FP32. A product that
-rounds to 2^128 or more makes the axis unbounded. A product whose rounded
-magnitude is below 2^-126 is flushed to zero and the axis stays bounded.
+Where ``d_a`` is finite, ``A_a = RNE(D_a * d_a)`` in FP32, rounded as IEEE
+binary32 with gradual underflow. A product that rounds to 2^128 or more makes
+the axis unbounded. A product whose rounded value is below 2^-126 in
+magnitude (subnormal) is then flushed to zero, and the axis stays bounded. A
+product in the binade just below 2^-126 whose leading 24 bits are all ones
+rounds up to 2^-126 and is kept.
 
 3.3 Axis classes
 ----------------
@@ -84,7 +87,8 @@ finite       ``E = max(k(A), exp(d) + e - 245, -100)``
 parallel     ``E = max(k(D), e - 119, -100)``
 ============ =======================================================
 
-For the finite axis, ``exp(d) + e - 245`` is minus infinity when d is zero.
+For the finite axis, ``exp(d) + e - 245`` is minus infinity when d is zero,
+which includes a subnormal d read as zero.
 The lower bound of -100 keeps one local LSB above the FP32 flush limit.
 
 4.2 Conversion
@@ -167,8 +171,8 @@ far = +MAXW.
 
 ::
 
-    Tmin  = sat(floor(tmin * 2^(20-Ew)))     -MAXW for -infinity
-    Tmax  = sat(ceil(tmax * 2^(20-Ew)))      +MAXW for +infinity
+    Tmin  = sat(floor(tmin * 2^(20-Ew)))     -MAXW for -infinity, +MAXW for +infinity
+    Tmax  = sat(ceil(tmax * 2^(20-Ew)))      -MAXW for -infinity, +MAXW for +infinity
     entry = max(Tmin, near x, near y, near z)
     exit  = min(Tmax, far x, far y, far z)
     hit   = valid and not NaN ray and every parallel axis passes and entry <= exit
@@ -180,14 +184,17 @@ The children are ordered by the key (0 for a hit and 1 for a miss, then entry
 for a hit and 0 for a miss, then child index), ascending. ``res_dist`` is the
 entry of the first child in that order, ``entry * 2^(Ew-20)``, converted to
 the upper 16 bits of FP32 with rounding toward minus infinity, or 0x7F80 when
-no child is hit. Zero gives 0x0000. Because ``|entry| <= MAXW`` and
-``-96 <= Ew <= 96``, the value is always zero or normal.
+no child is hit. An entry of -MAXW stands for minus infinity and gives
+0xFF80. Zero gives 0x0000. Because ``|entry| <= MAXW`` and
+``-96 <= Ew <= 96``, every other value is normal.
 
 6 Bounds
 ========
 
-Every near is a lower bound and every far an upper bound of the exact value
-over the given inputs, because of the outward rounding, the widening of
+The exact value is taken over the given inputs as read, with subnormals as
+zero. A near of -MAXW and a far of +MAXW stand for minus and plus infinity,
+since every comparison treats them so. Every near is then a lower bound and
+every far an upper bound of the exact value, because of the outward rounding, the widening of
 section 4.2, and the saturation, which can only move a bound to a value that
 every comparison treats as minus or plus infinity. Tmin and Tmax are rounded
 outward. So an exact hit is never reported as missed, and ``res_dist`` never
@@ -198,3 +205,7 @@ exact value unless it saturated. A reported hit whose exact test misses
 therefore has an exact gap ``entry - exit`` of at most twice that bound on
 each of the axes that set entry and exit. The reference model measures the
 rate of such false hits on random boxes.
+
+A child whose planes are inverted (qlo greater than qhi) gets no special
+handling. Its exact box is empty, so any hit reported for it is a false hit,
+and the valid mask is the only way to mark a child absent.

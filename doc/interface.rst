@@ -16,7 +16,7 @@ tmax-update ports. Results leave on a credited result port. A register port on
 its own 200 MHz clock gives control, status and per-bank conflict counters.
 
 This document gives what is seen at the pins. The arithmetic of a box test is
-specified in the design plan, section 4, and is the same for every result.
+specified bit for bit in *Seiana-BTA ray box-test array: arithmetic*.
 
 2 Ports
 =======
@@ -123,14 +123,14 @@ Bits         Field        Field memory
 3.3 Result
 ----------
 
-``res_hit`` bit i is set when child i is valid and its box is hit (design
-plan, section 4). ``res_order`` lists the eight child indices, hit children
+``res_hit`` bit i is set when child i is valid and its box is hit, as
+*Seiana-BTA ray box-test array: arithmetic* section 5 defines it. ``res_order`` lists the eight child indices, hit children
 first by ascending entry distance, then the missed children, with ties and
 misses in ascending index. ``res_dist`` is the entry distance of the first
 child in that order, as the upper 16 bits of an FP32 number (sign, 8-bit
 exponent, 7-bit fraction) rounded toward minus infinity, and +infinity
 (0x7F80) when no child is hit. It is never larger than the exact entry
-distance.
+distance, and is minus infinity (0xFF80) where the entry saturated low.
 
 4 Transfers
 ===========
