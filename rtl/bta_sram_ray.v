@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// bta_sram_ray.v    Ray-state memory wrapper, 256 x 64
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module bta_sram_ray (
+    input         clk,
+    input         ce,
+    input         we,
+    input  [7:0]  addr,
+    input  [63:0] wdata,
+    output [63:0] rdata
+);
+
+    fakeram_256x64 u_macro (
+        .rd_out  (rdata),
+        .addr_in (addr),
+        .we_in   (we),
+        .wd_in   (wdata),
+        .clk     (clk),
+        .ce_in   (ce)
+    );
+
+endmodule
