@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# draw.tcl    Picture of the placed layout, drawn by OpenROAD
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $tech_lef
+foreach flavour {R L SL} {
+    read_lef [cell_lef $flavour]
+}
+foreach master {fakeram7_64x256 fakeram_256x64} {
+    read_lef [macro_lef $master]
+}
+read_def [stage_file place def]
+
+# Cells and macros, without the supply mesh that would hide them.
+save_image -width 1600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    [file join $pnr_dir bta_place.png]

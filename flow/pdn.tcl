@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl    Power grid clear of the reserved tracks
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage pins
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Reserved track grid
+# ============================================================================
+
+proc reserved_grid {name} {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set grid  [[block] findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set tracks [$grid getGridY]
+    } else {
+        set tracks [$grid getGridX]
+    }
+    set step  [dict get [block_property dfm_reserved_tracks] $name]
+    set first [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $first}]
+    return [list $first $pitch [expr {$pitch * $step}]]
+}
+lassign [reserved_grid M6] m6_first m6_pitch m6_period
+lassign [reserved_grid M7] m7_first m7_pitch m7_period
+
+set core_lx [microns [[[block] getCoreArea] xMin]]
+
+# ============================================================================
+# Strap plan
+# ============================================================================
+
+# A stack from M5 to M8 lands on M6 and M7, where pdngen would fill the
+# whole strap crossing with metal. The rails therefore reach the mesh through
+# narrow M5 stubs, each centred on the first free M7 track after a reserved
+# one, and the stacks are built below from single-cut vias on free tracks.
+set stub_width  0.024
+set stub_pitch  [microns [expr {28 * $m7_period}]]
+set stub_first  [microns [expr {$m7_first + $m7_pitch}]]
+set stub_centre [expr {$stub_first + [microns $m7_period] * ceil(($core_lx + 0.3 - $stub_first) / [microns $m7_period])}]
+set stub_offset [expr {$stub_centre - $stub_width / 2 - $core_lx}]
+set stub_space  [expr {$stub_pitch / 2 - $stub_width}]
+
+set m8_width    1.600
+set m8_pitch    [microns [expr {42 * $m6_period}]]
+set m8_offset   1.000
+set m8_space    [expr {$m8_pitch / 2 - $m8_width}]
+
+set m9_width    1.600
+set m9_pitch    21.600
+set m9_offset   5.000
+set m9_space    [expr {$m9_pitch / 2 - $m9_width}]
+
+puts [format "M5 stubs %.3f wide every %.3f um, first centre %.3f" $stub_width $stub_pitch $stub_centre]
+puts [format "M8 straps %.3f wide every %.3f um, M9 straps %.3f wide every %.3f um" \
+    $m8_width $m8_pitch $m9_width $m9_pitch]
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $stub_width -spacing $stub_space -pitch $stub_pitch -offset $stub_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_space -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_space -pitch $m9_pitch -offset $m9_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Macro grid
+# ============================================================================
+
+# The stubs cross the macros and pick up their M4 supply pins.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+# pdngen warns that the grid is cut off until the stacks below are built.
+pdngen -failed_via_report [file join $pnr_dir $design.pdn_failed_vias.rpt]
+
+# ============================================================================
+# Stacks from the M5 stubs to M8
+# ============================================================================
+
+# Two stacks per crossing, on the first and third free M6 tracks after the
+# reserved track nearest the strap centre, so that no pad touches a
+# reserved track and the V7 cuts stay 0.128 um apart.
+set tech  [[ord::get_db] getTech]
+set stack {}
+foreach name {VIA56 VIA67 VIA78} {
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} {
+        error "no single-cut via $name in the technology"
+    }
+    lappend stack $via
+}
+
+set stacks 0
+foreach net_name {VDD VSS} {
+    set net    [[block] findNet $net_name]
+    set stubs  {}
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M5" && [$box getDX] == [dbu $stub_width]} {
+                lappend stubs [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+            } elseif {$layer eq "M8"} {
+                lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    set swire [lindex [$net getSWires] 0]
+    foreach strap $straps {
+        lassign $strap x_low x_high y_low y_high
+        set centre [expr {($y_low + $y_high) / 2}]
+        set period [expr {round(double($centre - $m6_first) / $m6_period)}]
+        set reserved [expr {$m6_first + $period * $m6_period}]
+        set rows [list [expr {$reserved + $m6_pitch}] [expr {$reserved + 3 * $m6_pitch}]]
+        foreach stub $stubs {
+            lassign $stub x stub_low stub_high
+            if {$x < $x_low || $x > $x_high} {
+                continue
+            }
+            foreach y $rows {
+                if {$y < $stub_low || $y > $stub_high} {
+                    continue
+                }
+                foreach via $stack {
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                }
+                incr stacks
+            }
+        }
+    }
+    puts "$net_name: [llength $stubs] stubs, [llength $straps] M8 straps"
+}
+puts "built $stacks stacks from M5 to M8"
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn
