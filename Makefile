@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build, test and sign-off targets of bta
+# ----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+BUILD   := build
+THREADS ?= 4
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/bta.toml
+
+.PHONY: all test model vectors bench-signoff early-signoff signoff-quick signoff clean
+
+all: place
+
+# ============================================================================
+# Tool rules (synthesis, equivalence, place and route)
+# ============================================================================
+
+include tools/flow.mk
+
+# ============================================================================
+# Reference model
+# ============================================================================
+
+model:
+	$(PYTHON) -m unittest model.test_model
+	$(PYTHON) model/exact_check.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+	git diff --exit-code -- tests/cases/box_vectors.hex
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+bench-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+early-signoff: place
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early
+
+signoff-quick:
+	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out $(BUILD)/signoff/quick
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+TEST_STEPS := model vectors bench-signoff place check-floorplan early-signoff equiv-place
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	    echo "=== make $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff
