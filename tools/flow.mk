@@ -6,7 +6,7 @@ include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
 
-.PHONY: equiv-place
+.PHONY: equivalence
 
-# Equivalence of the placed netlist, under the name the top Makefile uses.
-equiv-place: eqcheck-place
+# Equivalence of a netlist (NETLIST, default the synthesized one) to the RTL.
+equivalence: eqcheck

@@ -16,7 +16,7 @@ PNR_NET_LAYERS_REPORT := report_net_routing
 
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_PINS PNR_THREADS PNR_NET_LAYERS PNR_NET_LAYERS_REPORT
 
-.PHONY: floorplan place check-floorplan dfm check-bad eqcheck-place pnr-inputs
+.PHONY: floorplan place check-floorplan dfm check-bad equivalence-place pnr-inputs
 
 # ============================================================================
 # Stages
@@ -95,5 +95,5 @@ check-bad: $(PNR_DIR)/place.odb
 # Equivalence of the placed netlist
 # ============================================================================
 
-eqcheck-place: $(PNR_DIR)/place.odb
+equivalence-place: $(PNR_DIR)/place.odb
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(PNR_DIR)/place.v SYNTH_DIR=$(BUILD)/synth
