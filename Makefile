@@ -51,7 +51,7 @@ signoff:
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff place check-floorplan early-signoff equiv-place
+TEST_STEPS := model vectors bench-signoff place check-floorplan early-signoff equivalence-place
 
 test:
 	@passed=0; failed=0; \
