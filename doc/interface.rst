@@ -143,7 +143,9 @@ at the rising edge of ``clk``. The sender must hold its data stable only in
 that cycle. Ready may be high while valid is low, and valid may rise without
 waiting for ready. Every transfer is accepted and never lost.
 
-``node_ready`` is low when the 64-entry node queue cannot take another node.
+The block holds up to 66 nodes that have not started: 64 in the node queue
+and 2 in the rows' node buffers, which are loaded ahead of their start.
+``node_ready`` is low when no more can be held.
 ``ray_ready`` and ``tmax_ready`` are low when the write queue of the bank of
 the last accepted write is full, so a port may stall for a few cycles under
 bank conflicts.
@@ -246,7 +248,7 @@ Addr   Name        Access Reset   Content
 ====== =========== ====== ======= ================================================
 0      CTRL        RW     0x3     [0] enable, [1] count enable, [2] clear counters
                                   (write 1, reads 0)
-1      STATUS      RO     0x80    [6:0] node queue occupancy, [7] idle
+1      STATUS      RO     0x80    [6:0] nodes waiting, [7] idle
 2 to 5 CONFLICTS0  RO     0       saturating count of displaced reads in banks
        to 3                       0 to 3
 ====== =========== ====== ======= ================================================
@@ -256,7 +258,7 @@ are still accepted into the queue while it has room. Counters count only while
 count enable is set. A write with bit 2 set clears all four counters, and a
 clear and an increment in one cycle leave zero. Idle is set when the node
 queue is empty, no node is in progress and no result is pending in the block.
-Occupancy counts nodes accepted and not yet started.
+Occupancy counts nodes accepted and not yet started, up to 66.
 
 7 Resets
 ========
