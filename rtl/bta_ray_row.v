@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// bta_ray_row.v    Ray row, box test of one ray against eight children
+// bta_ray_row.v    Ray row, box test of one ray and node
 // ----------------------------------------------------------------------------
 `timescale 1ns / 1ps
 

@@ -110,7 +110,6 @@ module bta_row_fp_sub (
     reg        align_effective_sub;
     reg [7:0]  align_exp;
     reg        align_exp_top;
-    reg        align_exp_next;
     reg [23:0] align_large;
     reg [25:0] align_small;
     reg        align_sticky;
@@ -125,7 +124,6 @@ module bta_row_fp_sub (
         align_effective_sub <= effective_sub;
         align_exp           <= far_exp;
         align_exp_top       <= (far_exp == 8'd254);
-        align_exp_next      <= (far_exp == 8'd253);
         align_large         <= far_large;
         align_small         <= small_aligned;
         align_sticky        <= small_sticky;
@@ -154,11 +152,12 @@ module bta_row_fp_sub (
     wire [7:0]  far_exp_out  = align_exp + {7'd0, far_carry} - {7'd0, ~far_carry & ~far_top} + {7'd0, far_carry_up};
     wire [23:0] far_sig_out  = far_carry_up ? 24'h800000 : far_rounded[23:0];
 
-    // Overflow from flags of the larger exponent, which keeps the exponent
-    // adder off the path of the round carry. The far path cannot underflow,
-    // because it shifts left only where the exponents differ by two or more.
-    wire        far_overflow = (align_exp_top & (far_carry | (far_top & far_carry_up))) |
-                               (align_exp_next & far_carry & far_carry_up);
+    // Overflow from a flag of the larger exponent, which keeps the exponent
+    // adder off the path of the round carry. A carry out of the add never
+    // rounds up again, because it needs equal exponents, where the sum is
+    // at most 2^25 - 2. The far path never underflows, because it shifts
+    // left only where the exponents differ by two or more.
+    wire        far_overflow = align_exp_top & (far_carry | (far_top & far_carry_up));
 
     // ========================================================================
     // Near path: normalize, stage 3
