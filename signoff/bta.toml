@@ -43,6 +43,16 @@ sdc  = ["constraints/bta_shift.sdc"]
 # Ports outside the specification's list
 # ============================================================================
 
+# Scan pins carry no function in func, but keep the core ports' budgets there,
+# as the constraints give them on their chain clocks.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.310]
+output_ns = [0.0, 0.280]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
 # Clocks, resets, test and scan pins in func, and every pin in shift, take
 # the same driver and load as the specification's core ports.
 [[timing.port]]
