@@ -9,7 +9,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/bta.toml
 
-.PHONY: all test model vectors bench-signoff early-signoff signoff-quick signoff clean
+.PHONY: all test picture vt-share model vectors bench-signoff early-signoff signoff-quick signoff clean
 
 all: place
 
@@ -48,10 +48,21 @@ signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 # ============================================================================
+# Threshold-voltage share
+# ============================================================================
+
+# The SLVT share of the placed netlist, and the same check seen to fail on a
+# limit that the netlist cannot meet.
+vt-share: place
+	$(PYTHON) scripts/vt_share.py $(BUILD)/pnr/place.v 35
+	@if $(PYTHON) scripts/vt_share.py $(BUILD)/pnr/place.v 1 > /dev/null; then \
+	    echo "vt_share passed a limit of 1%" >&2; exit 1; fi
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff place check-floorplan early-signoff equivalence-place
+TEST_STEPS := model vectors bench-signoff place check-floorplan vt-share early-signoff equivalence-place
 
 test:
 	@passed=0; failed=0; \
@@ -69,3 +80,12 @@ test:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff
+
+# ============================================================================
+# Record picture
+# ============================================================================
+
+$(BUILD)/pnr/bta_place_small.png: $(BUILD)/pnr/bta_place.png scripts/shrink_png.py
+	$(PYTHON) scripts/shrink_png.py $< $@ 3
+
+picture: $(BUILD)/pnr/bta_place_small.png

@@ -1,0 +1,35 @@
+=============================================
+Seiana-BTA ray box-test array: run records
+=============================================
+
+.. ---------------------------------------------------------------------------
+.. runs.rst    Table of layout runs of bta
+.. ---------------------------------------------------------------------------
+
+1 Runs
+======
+
+Every run below was made at full size (ROWS = 2, 18 macros) at 689.6 ps.
+Timing is setup at SS 0.63 V 100 C in ``func``, with the 5% derates and the
+20 ps setup uncertainty of the constraints, and with parasitics estimated
+from placement. Hold, overflow and router DRC are not reached before routing
+(n/a). The table lists each run.
+
+===== ========= =========== ======== ======== ===== ======== ===== ========== =====================
+Run   Commit    Stage       WNS (ps) TNS (ps) Hold  Overflow DRC   Area (um2) Cells (synth, placed)
+===== ========= =========== ======== ======== ===== ======== ===== ========== =====================
+r01   none      synthesis   -74      n/a      n/a   n/a      n/a   n/a        135,565
+r02   6e17255   placement   +19.0    0        n/a   n/a      n/a   16,981     114,094, 126,621
+r03   e8343da   placement   +15.9    0        n/a   n/a      n/a   17,076     114,963, 126,722
+===== ========= =========== ======== ======== ===== ======== ===== ========== =====================
+
+Area is the synthesized standard-cell area. The macros add 14,348 um2. Cell
+counts include the 18 macros. r01 was made on a working copy of the RTL
+before its first commit, so it has no commit.
+
+2 Records
+=========
+
+Each run that decided something has a record of its own: *Seiana-BTA run
+r02: trial synthesis and first placement* and *Seiana-BTA run r03:
+placement with the reduced ray row*.
