@@ -33,9 +33,9 @@ R2   A tmax update waiting behind a displaced     high     Per-bank write queues
 R3   Start-up credits returned while the core     high     The credit counter resets to the receiver's  Bench run ``test=credits``: credits pulsed
      reset is still in its synchronizer are lost           depth, and credit pulses in reset are        right after release, and a core reset while
      and the block hangs.                                  ignored.                                     the block holds every credit.
-R4   ROWS = 1 sends a ray to the single row every medium   A ray is issued only when its row is free;   The bench built with ROWS = 1 in the
-     cycle, and ROWS = 3 needs 4:1 muxes in the            ROWS = 1 reads every other cycle.            project's own test; ROWS = 3 is listed in
-     one-cycle read path.                                                                               section 3.
+R4   ROWS = 1 sends a ray to the single row every medium   A ray is issued only when its row is free;   ``make bench-rows``: the bench built with
+     cycle, and ROWS = 3 needs 4:1 muxes in the            ROWS = 1 reads every other cycle; ROWS = 3   ROWS = 1 (64 cycles per node) and ROWS = 3
+     one-cycle read path.                                  reads one ray a cycle through a 4:1 mux.     (32 cycles per node), one result per ray.
 R5   A write acknowledged just before a core      medium   The specification states that such an        Bench run ``test=resets``: the core reset
      reset completes during the reset with its             access completes with its write undone, and  swept over each cycle of a register write
      write undone; a read returns data being               the read-data hold register is not reset.    and a register read.
@@ -58,5 +58,7 @@ S3   A trunk net that also drives an SRAM clock   medium   A trunk is every cloc
 3 Open points
 =============
 
-``ROWS`` = 3 needs two reads in alternate cycles, a 4:1 crossbar and a new
-floorplan. The planned size is met with ``ROWS`` = 2.
+``ROWS`` = 3 reads one ray per cycle, because the result port carries one
+result per cycle and could not use a second read. Its 4:1 crossbar sits in
+the one-cycle read path, and it has no floorplan of its own. The planned
+throughput is met with ``ROWS`` = 2.

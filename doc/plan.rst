@@ -58,7 +58,10 @@ only banks 1 and 3, and the crossbar reduces to one 2:1 mux per row. Each row
 holds two node buffers, loaded from the queue over a pipelined bus, so the 384
 plane bits are not broadcast from one register to every tester and a new node
 starts with no gap. With ``ROWS`` = 1 the sequencer reads every other cycle
-and a node takes 64 cycles.
+and a node takes 64 cycles. With ``ROWS`` = 3 it still reads one ray per
+cycle, through a 4:1 crossbar, because the result port takes one result per
+cycle; a node then takes 32 cycles, and that size has no floorplan of its
+own.
 
 A read is issued only when its row is free and its row's result buffer has
 space reserved, so no pipeline stage ever stalls.
