@@ -67,3 +67,24 @@ $flop setLocation [expr {$next_x - [[$flop getMaster] getWidth]}] [$flop_box yMi
 set moved [$flop getName]
 write_db [file join $bad_dir dfm_faults.odb]
 puts "wrote [file join $bad_dir dfm_faults.odb]: M6 strap on a reserved track, $moved against its neighbour"
+
+# ============================================================================
+# A database with one supply pin off its net
+# ============================================================================
+
+# Made from the faulty database above; its check looks for the supply miss.
+set loose_pin ""
+foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+            set loose_pin $iterm
+            break
+        }
+    }
+    if {$loose_pin ne ""} {
+        break
+    }
+}
+$loose_pin disconnect
+write_db [file join $bad_dir supply_loose.odb]
+puts "wrote [file join $bad_dir supply_loose.odb]: [[$loose_pin getInst] getName] power pin off its net"

@@ -646,6 +646,29 @@ foreach layer $supply_layers {
 result $meshed "supply mesh on [join $supply_layers { and }] ($mesh)"
 
 # ============================================================================
+# Supplies
+# ============================================================================
+
+# Every supply pin of every cell and macro is on a supply net of its kind.
+set loose {}
+foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ne "POWER" && $kind ne "GROUND"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+result [expr {[llength $loose] == 0}] "every supply pin on a supply net of its kind ([llength $loose] loose)"
+foreach name [lrange $loose 0 4] {
+    puts "        $name"
+}
+
+# ============================================================================
 # Result
 # ============================================================================
 
