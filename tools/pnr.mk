@@ -16,7 +16,7 @@ PNR_NET_LAYERS_REPORT := report_net_routing
 
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_PINS PNR_THREADS PNR_NET_LAYERS PNR_NET_LAYERS_REPORT
 
-.PHONY: floorplan place check-floorplan dfm check-bad equivalence-place pnr-inputs
+.PHONY: floorplan place cts route gds final clock-report check-floorplan dfm check-bad equivalence-place pnr-inputs
 
 # ============================================================================
 # Stages
@@ -46,12 +46,16 @@ $(eval $(call pnr_stage,scan_swap,scan_swap,pdn,))
 $(eval $(call pnr_stage,global_place,place,scan_swap,))
 $(eval $(call pnr_stage,scan_stitch,scan_stitch,global_place,))
 $(eval $(call pnr_stage,place,place_repair,scan_stitch,))
+$(eval $(call pnr_stage,cts,cts,place,flow/corners.tcl))
 
 # Outline, macros, pins and power grid.
 floorplan: $(PNR_DIR)/pdn.odb
 
 # Scan, placement, stitching, repair and the picture.
 place: $(PNR_DIR)/place.odb $(PNR_DIR)/bta_place.png
+
+# Clock tree, timing repair at ss and ff.
+cts: $(PNR_DIR)/cts.odb
 
 # The pin-order file is generated from the port tables.
 $(PNR_PINS): doc/interface.rst flow/make_pins.tcl
@@ -86,6 +90,10 @@ check-bad: $(PNR_DIR)/place.odb
 	    > $(PNR_DIR)/bad/check_floorplan.log 2>&1; then \
 	    echo "check_floorplan passed a DEF with a pin moved" >&2; exit 1; fi
 	@grep -F 'FLOORPLAN CHECK FAILED' $(PNR_DIR)/bad/check_floorplan.log
+	@if CHECK_DB=$(PNR_DIR)/bad/supply_loose.odb $(LAYPNR) -exit scripts/check_floorplan.tcl \
+	    > $(PNR_DIR)/bad/check_supply.log 2>&1; then \
+	    echo "check_floorplan passed a database with a supply pin off its net" >&2; exit 1; fi
+	@grep -F 'MISS  every supply pin on a supply net' $(PNR_DIR)/bad/check_supply.log
 	@if DFM_DB=$(PNR_DIR)/bad/dfm_faults.odb $(LAYPNR) -exit scripts/dfm_count.tcl \
 	    > $(PNR_DIR)/bad/dfm_count.log 2>&1; then \
 	    echo "dfm_count passed a database with faults" >&2; exit 1; fi
