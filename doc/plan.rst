@@ -115,6 +115,19 @@ left for the 2:1 mux and the wire           380
 The SRAM clock pins are scheduled early within the skew window, which lends
 time to this path and eases hold at the macro inputs.
 
+3.4 Hold at the macro inputs
+----------------------------
+
+The macros' view asks for 50 ps of hold on every input at every corner. With
+the 10% derate of a typical-only view and the 8 ps hold uncertainty, a flop
+that drives a macro input must be 63 ps later than the macro's clock. The
+SRAM clock pins are scheduled early within the 60 ps skew window, so part of
+this comes from the tree, and hold buffers make up the rest at FF. The 18
+macros have 1,712 inputs (16 x 74 and 2 x 264), each of which may need one to
+three buffers, which the channels beside the banks hold. The early macro
+clock costs the macro inputs the same time on setup, which their paths from
+the channel registers can spare.
+
 4 Arithmetic
 ============
 
@@ -245,9 +258,16 @@ the block's supply pins, joined by via stacks to the rails and to the macros'
 M4 supply pins. The via stacks avoid the reserved M6 and M7 tracks. Signals
 use M1 to M7.
 
-The static drop limit is 2.5% of the supply on each rail, with 2.5 mW counted
-for each macro (45 mW for 18). The drop is measured by the sign-off command
-on the routed design with the workload's activity.
+The M9 straps are 1.6 um wide every 21.6 um and the M8 straps 1.6 um wide
+every 10.75 um, a pitch that keeps them clear of the reserved tracks below.
+Narrow M5 stubs on free M7 tracks carry the rails up to the mesh with
+single-cut via stacks, because a full strap crossing on M6 and M7 would cover
+reserved tracks.
+
+The static drop limit is 2.5% of the supply on each rail, which is 17.5 mV
+at the typical corner's 0.7 V where the sign-off command measures it, with
+2.5 mW counted for each macro (45 mW for 18). The drop is measured on the
+routed design with the workload's activity.
 
 9 Manufacturability rules
 =========================
