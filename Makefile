@@ -36,10 +36,10 @@ vectors:
 # ============================================================================
 
 bench-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 early-signoff: place
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early
 
 signoff-quick:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out $(BUILD)/signoff/quick
