@@ -759,6 +759,88 @@ DIRECTED = [
 ]
 
 # ============================================================================
+# Rounding edges
+# ============================================================================
+
+# D or A is rounded onto a local LSB of 2^(E-20), and the child's far or near
+# is placed on the interval end, so one ulp of error in the FP32 subtract or
+# multiply turns the hit into a miss. Each case is written on two consecutive
+# lines, so that the testbench's arith run puts it on an even and an odd lane.
+EDGE_EXPONENT = 12
+EDGE_SLAB     = 10
+
+
+def edge_case(axis, position, origin, inverse):
+    case = single_child((2, 2, 2), (6, 6, 6))
+    case.o = [fp32(4)] * AXES
+    case.d = [INF] * AXES
+    case.p[axis] = fp32(position)
+    case.o[axis] = fp32(origin)
+    case.d[axis] = fp32(inverse)
+    case.qlo[0][axis] = 0
+    case.qhi[0][axis] = EDGE_SLAB
+    assert value(case.p[axis]) == position and value(case.o[axis]) == origin
+    return case
+
+
+def on_local_lsb(rounded, setup):
+    scaled = rounded * pow2(20 - setup.E)
+    return setup.E == EDGE_EXPONENT and scaled.denominator == 1
+
+
+def difference_tie(axis, origin):
+    # p - o lies halfway between two FP32 values and rounds up to the even
+    # one, which sits on a local LSB
+    rounded = Fraction(2900 * 256 + 48, 256)
+    exact = rounded - pow2(EDGE_EXPONENT - 25)
+    case = edge_case(axis, exact + origin, origin, 1)
+    result = model.evaluate(*case.words())
+    setup = result.axes[axis]
+    assert setup.sub.value.value == rounded and on_local_lsb(rounded, setup)
+    window = result.window
+    case.tmin = fp32(result.far[0][axis] * pow2(window - 20))
+    result = model.evaluate(*case.words())
+    assert result.window == window and result.entry[0] == result.far[0][axis]
+    assert result.hit == 1
+    return case
+
+
+def product_below_midpoint(axis, below):
+    # D * d lies (2 + 16 * below) * 2^-23 ulp below the midpoint between two
+    # FP32 values, and the upper one sits on a local LSB
+    significand = (3 << 22) - 2 - 16 * below
+    difference = significand * pow2(EDGE_EXPONENT - 24)
+    inverse = 1 + pow2(-23)
+    case = edge_case(axis, difference - 1, -1, inverse)
+    result = model.evaluate(*case.words())
+    setup = result.axes[axis]
+    exact = difference * inverse
+    rounded = setup.mul.value.value
+    ulp = pow2(EDGE_EXPONENT - 24)
+    assert rounded < exact < rounded + ulp / 2 and on_local_lsb(rounded + ulp, setup)
+    window = result.window
+    case.tmax = fp32(result.near[0][axis] * pow2(window - 20))
+    result = model.evaluate(*case.words())
+    assert result.window == window and result.exit[0] == result.near[0][axis]
+    assert result.hit == 1
+    return case
+
+
+def rounding_edges():
+    # The origins lie 2 and 14 binades below p, and every bit that the
+    # alignment shifts out of them is zero
+    cases = []
+    for axis in range(AXES):
+        cases += [
+            difference_tie(axis, 600 + pow2(-13)),
+            difference_tie(axis, Fraction(1, 8) + pow2(-13)),
+            product_below_midpoint(axis, 0),
+            product_below_midpoint(axis, 31),
+        ]
+    return cases
+
+
+# ============================================================================
 # Build and write
 # ============================================================================
 
@@ -771,6 +853,9 @@ def build_cases(seed=SEED, scale=None):
         total = count if scale is None else max(1, round(count * scale))
         for _ in range(total):
             cases.append((name, *make(rng).words()))
+    for case in rounding_edges():
+        words = case.words()
+        cases += [("rounding-edge", *words)] * 2
     return cases
 
 
