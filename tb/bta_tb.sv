@@ -1540,6 +1540,50 @@ module bta_tb;
     wait_drain(nodes_sent * 400 + 4000);
   endtask
 
+  // Writes to one bank of groups 8 to 15 while nodes read group 0. Each
+  // write is the last to its slot and turns the preloaded hit into a miss,
+  // so a write lost or misplaced in the queue shows in the nodes that follow.
+  task automatic fill_queue(int bank);
+    logic [63:0] short_tmax;
+    logic [31:0] prior;
+    logic [31:0] later;
+    int          tag;
+    int          next;
+    longint      start;
+
+    short_tmax = {32'h4040_0000, 32'h0000_0000};
+    reg_read_word(ADDR_CONFLICTS + 4'(bank), prior);
+    for (int i = 0; i < 4; i++)
+      push_random_node(0, NODE_NORMAL);
+    start = cycle + 12;
+    next  = 0;
+    for (int step = 0; next < 64; step++) begin
+      int kind;
+      kind = rand_range(0, 3);
+      if (kind != 2 && next < 64) begin
+        push_tmax(fill_slot(bank, next), short_tmax, start + step);
+        next++;
+      end
+      if (kind != 1 && next < 64) begin
+        push_ray(fill_slot(bank, next), order_ray(32'h4040_0000), start + step);
+        next++;
+      end
+    end
+    wait_writes_done(2000);
+    for (int group = 8; group < 16; group++)
+      push_node(group, order_node(), tag);
+    wait_drain(8000);
+    reg_read_word(ADDR_CONFLICTS + 4'(bank), later);
+    $display("conflicts: bank %0d queue filled with %0d displaced reads", bank, later - prior);
+    if (later - prior < 8)
+      fail($sformatf("CONFLICTS%0d rose by only %0d while its queue was filled",
+                     bank, later - prior));
+  endtask
+
+  function automatic int fill_slot(int bank, int index);
+    return (8 + index / 8) * 32 + 4 * (index % 8) + bank;
+  endfunction
+
   task automatic test_conflicts();
     logic [31:0] prior[4];
     logic [31:0] later[4];
@@ -1639,6 +1683,14 @@ module bta_tb;
     for (int bank = 0; bank < 4; bank++)
       if (later[bank] != 0)
         fail($sformatf("CONFLICTS%0d is %0d after a clear at rest", bank, later[bank]));
+
+    // Each bank's write queue filled while its reads are displaced
+    for (int group = 8; group < 16; group++)
+      for (int lane = 0; lane < 32; lane++)
+        push_ray(group * 32 + lane, order_ray(32'h42C8_0000));
+    wait_writes_done(4000);
+    for (int bank = 0; bank < 4; bank++)
+      fill_queue(bank);
   endtask
 
   task automatic test_registers();
