@@ -29,8 +29,8 @@ made the figure. Runs are recorded in `runs/`.
 | Clock `clk` at SS, setup | 689.6 ps, WNS >= 0 | +15.9 ps, TNS 0, after placement (estimated parasitics) | r03, e8343da |
 | Placed timing within 5% of period | WNS >= -35 ps | +15.9 ps | r03 |
 | Hold at FF | >= 0 | not reached (no clock tree) | |
-| Throughput | <= 32 cycles per node | 32.0 | bench `test=workload`, e8343da |
-| Latency, read to result | 18 cycles | 18, asserted by the bench | bench `test=workload` |
+| Throughput | <= 32 cycles per node | 32.0 | bench `test=workload`, 1eb7c88 |
+| Latency, read to result | 18 cycles | 18, asserted by the bench | bench `test=workload`, 1eb7c88 |
 | Cells | about 84,000 placed | 114,963 synthesized, 126,722 placed | r03 |
 | SLVT share | <= 35% of cells | 3.8% synthesized, 10.3% before placed repair | r03 |
 | Outline | 1.3:1, long edge south | core 256.23 x 197.10 um, 1.300 | r03 |
@@ -42,7 +42,9 @@ made the figure. Runs are recorded in `runs/`.
 | DFM: shapes on reserved tracks | 0 | 0 (779 M6 and 1,349 M7 tracks reserved) | r03 |
 | Skew, insertion delay | 60 ps, 380 ps | not reached (no clock tree) | |
 | IR drop | 2.5% per rail | not reached | |
-| Bench, coverage, mutants | sign-off bars | pass (lines and branches over 90%, mutants within the bars) | sign-off `--only`, e8343da |
+| Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off `--only`, 1eb7c88 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the survivor is a queue entry the credits never fill) | sign-off `--only`, 1eb7c88 |
+| Bench | every run passes | 12 of 12, 3.3 s of simulation | sign-off `--only`, 1eb7c88 |
 | Equivalence, placed netlist | proved | proved | r02, CI |
 
 ## Test
