@@ -6,6 +6,7 @@ include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
 include tools/bench.mk
+include tools/dft.mk
 
 .PHONY: equivalence
 
