@@ -62,7 +62,7 @@ vt-share: place
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff bench-rows place check-floorplan check-bad dfm vt-share early-signoff equivalence-place
+TEST_STEPS := model vectors bench-signoff bench-rows place check-floorplan check-bad dfm vt-share scan-shift scan-shift-bad xcheck xcheck-bad early-signoff equivalence-place
 
 test:
 	@passed=0; failed=0; \
