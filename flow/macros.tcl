@@ -67,11 +67,18 @@ set halo        1.08
 set channel     [expr {14 * $halo + 2 * $halo}]
 set band_min    [expr {40 * $row_height}]
 
-# Fields are stacked from the north core edge down, field 3 lowest.
+# Fields are stacked from the north core edge down, field 3 lowest. The
+# lowest read-data pin lies 0.048 um above the macro edge, beside the
+# supply pin, and the router cannot reach it against an abutting macro.
+# Stacked fields therefore stand a row apart, rounded up to whole M4
+# tracks so that the pins stay on them.
+set m4_tracks   [[[block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+set m4_pitch    [microns [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]]
 set stack_top   $core_uy
-set stack_low   [expr {$stack_top - 4 * $ray_height}]
+set stack_gap   [expr {$m4_pitch * ceil($row_height / $m4_pitch - 1e-9)}]
+set stack_low   [expr {$stack_top - 4 * $ray_height - 3 * $stack_gap}]
 set band        [expr {$stack_low - $core_ly}]
-puts [format "column %.2f um tall, pin band below it %.2f um" [expr {4 * $ray_height}] $band]
+puts [format "column %.2f um tall, pin band below it %.2f um" [expr {$stack_top - $stack_low}] $band]
 if {$band < $band_min} {
     error [format "pin band %.2f um is under %.2f um: four stacked macros do not fit" $band $band_min]
 }
@@ -110,7 +117,7 @@ proc place_fixed {inst x y orient} {
 foreach key [lsort [dict keys $ray_macros]] {
     lassign $key bank field
     set inst [dict get $ray_macros $key]
-    set y [expr {$stack_top - ($field + 1) * $ray_height}]
+    set y [expr {$stack_top - ($field + 1) * $ray_height - $field * $stack_gap}]
     place_fixed $inst [dict get $column_x $bank] $y [dict get $column_orient $bank]
 }
 

@@ -108,6 +108,28 @@ foreach name {VIA56 VIA67 VIA78} {
     lappend stack $via
 }
 
+# The via pads alone fall short of the M6 and M7 minimum area. Each M6
+# pad is drawn longer along its own track, and the M7 pads of a crossing
+# are joined along their M7 track, so that no reserved track is met.
+# The grid puts the stubs on the M5 tracks, up to 0.012 um off the M7
+# track that they were centred on, so V6 and V7 stand on the M7 track
+# itself and the M6 pad reaches across. An M7 pad off its track comes
+# within 0.020 um of the reserved track beside it.
+lassign $stack via56 via67 via78
+proc free_m7_track {x} {
+    global m7_first m7_pitch m7_period
+    set track [expr {$m7_first + round(double($x - $m7_first) / $m7_pitch) * $m7_pitch}]
+    if {($track - $m7_first) % $m7_period == 0} {
+        incr track $m7_pitch
+    }
+    return $track
+}
+set m6       [$tech findLayer M6]
+set m7       [$tech findLayer M7]
+set m6_half  [expr {[$m6 getWidth] / 2}]
+set m7_half  [expr {[$m7 getWidth] / 2}]
+set pad_half [dbu 0.040]
+
 set stacks 0
 foreach net_name {VDD VSS} {
     set net    [[block] findNet $net_name]
@@ -138,14 +160,23 @@ foreach net_name {VDD VSS} {
             if {$x < $x_low || $x > $x_high} {
                 continue
             }
+            set upper_x [free_m7_track $x]
+            set built {}
             foreach y $rows {
                 if {$y < $stub_low || $y > $stub_high} {
                     continue
                 }
-                foreach via $stack {
-                    odb::dbSBox_create $swire $via $x $y STRIPE
-                }
+                odb::dbSBox_create $swire $via56 $x $y STRIPE
+                odb::dbSBox_create $swire $via67 $upper_x $y STRIPE
+                odb::dbSBox_create $swire $via78 $upper_x $y STRIPE
+                odb::dbSBox_create $swire $m6 [expr {min($x, $upper_x) - $pad_half}] [expr {$y - $m6_half}] \
+                    [expr {max($x, $upper_x) + $pad_half}] [expr {$y + $m6_half}] STRIPE
+                lappend built $y
                 incr stacks
+            }
+            if {[llength $built] > 0} {
+                odb::dbSBox_create $swire $m7 [expr {$upper_x - $m7_half}] [expr {[lindex $built 0] - $pad_half}] \
+                    [expr {$upper_x + $m7_half}] [expr {[lindex $built end] + $pad_half}] STRIPE
             }
         }
     }

@@ -519,7 +519,7 @@ dict for {clock lengths} $chain_lengths {
 }
 
 # The hand-off file lists the same chains.
-set chain_file [file join $pnr_dir $design.chains]
+set chain_file [env_or CHECK_CHAINS [file join $pnr_dir $design.chains]]
 if {$def_file eq "" && [file exists $chain_file]} {
     set listed_chains {}
     set handle [open $chain_file r]

@@ -24,8 +24,15 @@ proc problem {text} {
 # Rule 1: trunk wire off M5 and M6
 # ============================================================================
 
-# Pin access on the lower layers is allowed: a segment that touches a pin
-# of the net does not count.
+# Pin access on the lower layers is allowed. A way from M5 into a cell pin
+# drops through V4 to V1 with short landing segments on M4 to M2, which can
+# step a track or so away from the pin (at most 0.201 um long and 0.077 um
+# from the pin on the first routed database). A segment off M5 and M6 is
+# therefore pin access if it is no longer than 0.5 um and lies within
+# 0.2 um of a pin of the net. All other wire off the two layers counts, a
+# long segment that ends on a pin too.
+set access_length [dbu 0.5]
+set access_reach  [dbu 0.2]
 set trunk_layers [block_property dfm_trunk_layers]
 set trunks [trunk_nets]
 set report_command [env_or PNR_NET_LAYERS_REPORT ""]
@@ -44,6 +51,7 @@ foreach line [split $routing_report \n] {
 
 set unset_trunks 0
 set off_layer_um 0.0
+set off_layer_segments 0
 set routed 0
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -71,23 +79,27 @@ foreach net $trunks {
         if {$layer in $trunk_layers} {
             continue
         }
-        set touches 0
-        foreach pin $pins {
-            if {[$shape xMin] <= [$pin xMax] && [$shape xMax] >= [$pin xMin] &&
-                [$shape yMin] <= [$pin yMax] && [$shape yMax] >= [$pin yMin]} {
-                set touches 1
-                break
+        set access 0
+        if {[$shape getLength] <= $access_length} {
+            foreach pin $pins {
+                if {[$shape xMin] <= [$pin xMax] + $access_reach && [$shape xMax] >= [$pin xMin] - $access_reach &&
+                    [$shape yMin] <= [$pin yMax] + $access_reach && [$shape yMax] >= [$pin yMin] - $access_reach} {
+                    set access 1
+                    break
+                }
             }
         }
-        if {!$touches} {
+        if {!$access} {
             set off_layer_um [expr {$off_layer_um + [microns [$shape getLength]]}]
+            incr off_layer_segments
         }
     }
 }
 if {[llength $trunks] == 0} {
     problem "no trunk nets found in the clock network"
 }
-puts [format "trunk nets: %d, routed %d, rule %s" [llength $trunks] $routed [join $trunk_layers -]]
+puts [format "trunk nets: %d, routed %d, rule %s, %d segments off the rule outside pin access" \
+    [llength $trunks] $routed [join $trunk_layers -] $off_layer_segments]
 if {$routed == 0} {
     puts "  no trunk is routed yet: the count covers the routing setting and any wire present"
 }

@@ -1,0 +1,213 @@
+# ----------------------------------------------------------------------------
+# corners.tcl    Timing corners and reports of the later stages
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# Kit corner of each timing corner, as the Liberty file names carry it.
+set corner_kit {ss SS tt TT ff FF}
+
+proc corner_liberty {flavour corner} {
+    set vt   [dict get $::vt_flavours $flavour]
+    set kit  [dict get $::corner_kit $corner]
+    set files {}
+    foreach group {AO INVBUF OA SIMPLE} {
+        set found [lsort [glob -nocomplain [file join $::lib_dir asap7sc7p5t_${group}_${vt}_${kit}_nldm_2*.lib.gz]]]
+        if {$found eq ""} {
+            error "no $kit Liberty for $group $vt in $::lib_dir"
+        }
+        lappend files [lindex $found 0]
+    }
+    lappend files [file join $::lib_dir asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib]
+    return $files
+}
+
+# The macros have one typical view, which serves every corner. The
+# constraints give them a 10% derate for it.
+proc open_corners {path corners {tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    define_corners {*}$corners
+    read_db $path
+    lassign [used_libraries] flavours macros
+    foreach corner $corners {
+        foreach flavour $flavours {
+            foreach file [corner_liberty $flavour $corner] {
+                read_liberty -corner $corner $file
+            }
+        }
+        foreach master $macros {
+            read_liberty -corner $corner [macro_liberty $master]
+        }
+    }
+    read_sdc $::sdc_file
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source [file join $::platform_dir setRC.tcl]
+}
+
+proc open_stage_corners {stage corners {tree_built 1}} {
+    open_corners [stage_file $stage odb] $corners $tree_built
+    apply_dont_use
+    apply_dfm_rules
+}
+
+# With several corners loaded a master has one library cell per corner, so
+# the clock-cell test of the earlier stages is replaced by one that judges
+# the first of them.
+proc is_clock_cell {master_name} {
+    set cell [lindex [get_lib_cells -quiet */$master_name] 0]
+    if {$cell eq ""} {
+        return 0
+    }
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        return 1
+    }
+    return [string match ICG* $master_name]
+}
+
+# Once the tree stands, the constraints are read again so that the port
+# budgets count from the mean clock arrival at the registers.
+proc read_constraints_built {} {
+    set ::clock_tree_built 1
+    read_sdc $::sdc_file
+    set_propagated_clock [all_clocks]
+}
+
+# The platform estimates clock wire at the average of all layers. Trunks
+# run on M5, so the tree is built and timed with M5 values.
+proc clock_wire_on_m5 {} {
+    set_wire_rc -clock -layer M5
+}
+
+# ============================================================================
+# Threshold flavours
+# ============================================================================
+
+# SLVT is held to 35% of the cells, as at placement: once that share is
+# reached, the repairs are kept to the other flavours.
+proc limit_slvt {} {
+    set cells 0
+    set count 0
+    foreach inst [[block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match FILLER* $master]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL $master]} {
+            incr count
+        }
+    }
+    set share [expr {double($count) / $cells}]
+    puts [format "SLVT share before repair %.1f%%" [expr {100 * $share}]]
+    if {$share >= 0.35} {
+        set_dont_use *_ASAP7_75t_SL
+    }
+}
+
+# ============================================================================
+# Clock arrivals
+# ============================================================================
+
+# Latency of the rising clock edge at a pin at one corner, midway between
+# early and late; empty where the edge does not arrive upright.
+proc rise_latency {clock pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    set head "([get_name $clock] ^) r "
+    set at [string first $head $text]
+    if {$at < 0} {
+        return ""
+    }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Register clock pins of a clock, macros and clock gates left out.
+proc register_sinks {clock} {
+    set sinks {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master] || [[[ord::get_db] findMaster $master] isBlock]} {
+            continue
+        }
+        lappend sinks $pin
+    }
+    return $sinks
+}
+
+# Mean, least and greatest latency over every step-th register of a clock.
+proc sampled_latency {clock corner {step 1}} {
+    set values {}
+    set index 0
+    foreach pin [register_sinks $clock] {
+        if {$index % $step == 0} {
+            set value [rise_latency $clock $pin $corner]
+            if {$value ne ""} {
+                lappend values $value
+            }
+        }
+        incr index
+    }
+    if {[llength $values] == 0} {
+        error "no register of $clock has a rising clock arrival at $corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# ============================================================================
+# Stage figures
+# ============================================================================
+
+# The make include names the router's report of nets whose wire misses its
+# layer range.
+proc trunk_layer_misses {} {
+    set command [env_or PNR_NET_LAYERS_MISSES ""]
+    if {$command eq ""} {
+        error "PNR_NET_LAYERS_MISSES names no report of nets off their layers"
+    }
+    {*}$command
+}
+
+proc cell_figures {} {
+    set cells 0
+    set area 0.0
+    set flavours [dict create]
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        if {[string match FILLER* [$master getName]]} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+            dict incr flavours $flavour
+        }
+    }
+    puts [format "cells: %d, area %.1f um2 (fill left out)" $cells $area]
+    dict for {flavour count} $flavours {
+        puts [format "  %-3s %7d  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+    }
+}
+
+proc slack_figures {corners} {
+    foreach corner $corners {
+        foreach {side label} {max setup min hold} {
+            puts "$label at $corner, worst end of each group:"
+            report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end
+        }
+    }
+    puts "setup and hold over the corners:"
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+}

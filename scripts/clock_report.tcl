@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl    Skew and insertion delay of every clock sink
+# ----------------------------------------------------------------------------
+# Run by make clock-report, once for each corner. CLOCK_CORNER names the
+# corner (ss, tt or ff) and CLOCK_DB the database, final.odb by default.
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow corners.tcl]
+
+set corner   [env_or CLOCK_CORNER ss]
+set database [env_or CLOCK_DB [stage_file final odb]]
+if {![dict exists $corner_kit $corner]} {
+    puts "clock_report: unknown corner $corner"
+    exit 2
+}
+if {![file exists $database]} {
+    puts "clock_report: no database $database"
+    exit 2
+}
+open_corners $database [list $corner] 1
+
+# ============================================================================
+# Limits
+# ============================================================================
+
+# The specification asks for 60 ps of skew and 380 ps of insertion delay.
+# The mean is allowed 20 ps either way at ss, because the root delay is
+# chosen on placement estimates and in whole buffers of about 24 ps, and
+# extraction after routing read the clk tree 16 ps faster than the estimate
+# (364 ps against 380 ps in the first routed run).
+set skew_limit         60.0
+set insertion_target   380.0
+set insertion_margin   20.0
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+set routed 0
+foreach net [[block] getNets] {
+    if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    set parasitics "extracted from the routed wires"
+} else {
+    clock_wire_on_m5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# ============================================================================
+# Sinks
+# ============================================================================
+
+# Every register and macro clock pin is a sink. Clock gates are not, their
+# registers are. The latency of a sink is midway between its early and late
+# rising arrival, derates included.
+set failures {}
+set rows {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set values {}
+    set macro_values {}
+    set macros 0
+    set unread 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master]} {
+            continue
+        }
+        set late  [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            incr unread
+            continue
+        }
+        set latency [expr {($late + $early) / 2.0}]
+        if {[[[ord::get_db] findMaster $master] isBlock]} {
+            incr macros
+            lappend macro_values $latency
+        }
+        lappend values $latency
+    }
+    if {$unread > 0} {
+        lappend failures "$name: $unread sinks have no rising arrival"
+    }
+    if {[llength $values] == 0} {
+        lappend failures "$name: no sinks found"
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set skew [expr {$high - $low}]
+    lappend rows [list $name [llength $values] $macros $mean $low $high $skew]
+    if {$macros > 0} {
+        lappend rows [list "  macros" $macros $macros \
+            [expr {[tcl::mathop::+ {*}$macro_values] / $macros}] \
+            [tcl::mathfunc::min {*}$macro_values] [tcl::mathfunc::max {*}$macro_values] \
+            [expr {[tcl::mathfunc::max {*}$macro_values] - [tcl::mathfunc::min {*}$macro_values]}]]
+    }
+
+    if {$skew > $skew_limit} {
+        lappend failures [format "%s: skew %.1f ps over %.0f ps" $name $skew $skew_limit]
+    }
+    if {$corner eq "ss" && abs($mean - $insertion_target) > $insertion_margin} {
+        lappend failures [format "%s: mean insertion %.1f ps, more than %.0f ps off %.0f ps" \
+            $name $mean $insertion_margin $insertion_target]
+    }
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+puts ""
+puts "clock sinks at $corner, parasitics $parasitics, $database"
+puts [format "%-8s %7s %6s %9s %9s %9s %8s" clock sinks macros "mean ps" "min ps" "max ps" "skew ps"]
+foreach row $rows {
+    lassign $row name count macros mean low high skew
+    puts [format "%-8s %7d %6d %9.1f %9.1f %9.1f %8.1f" $name $count $macros $mean $low $high $skew]
+}
+if {[llength $failures] > 0} {
+    foreach failure $failures {
+        puts "  $failure"
+    }
+    puts "CLOCK REPORT FAILED at $corner"
+    exit 1
+}
+puts "CLOCK REPORT PASSED at $corner"
