@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pnr.mk    Layout rules: netlist to placed database with laypnr
+# pnr.mk    Layout rules: netlist to routed layout and GDS
 # ----------------------------------------------------------------------------
 
 LAYPNR      ?= laypnr
@@ -10,13 +10,16 @@ PNR_SDC     ?= constraints/bta_func.sdc
 PNR_PINS    := flow/bta.pins
 PNR_THREADS ?= $(THREADS)
 
-# laypnr's own command, and its report, for the layer range of single nets.
+# laypnr's own command, and its reports, for the layer range of single nets:
+# every net that has one, and the nets whose wire misses it.
 PNR_NET_LAYERS        := set_net_routing -layers
 PNR_NET_LAYERS_REPORT := report_net_routing
+PNR_NET_LAYERS_MISSES := report_net_routing -violators
 
-export PNR_DIR PNR_NETLIST PNR_SDC PNR_PINS PNR_THREADS PNR_NET_LAYERS PNR_NET_LAYERS_REPORT
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_PINS PNR_THREADS PNR_NET_LAYERS PNR_NET_LAYERS_REPORT \
+       PNR_NET_LAYERS_MISSES
 
-.PHONY: floorplan place cts route gds final clock-report check-floorplan dfm check-bad equivalence-place pnr-inputs
+.PHONY: floorplan place cts route gds final clock-report check-bad-clock check-bad-route dfm-final check-final check-floorplan dfm check-bad equivalence-place pnr-inputs
 
 # ============================================================================
 # Stages
@@ -47,6 +50,8 @@ $(eval $(call pnr_stage,global_place,place,scan_swap,))
 $(eval $(call pnr_stage,scan_stitch,scan_stitch,global_place,))
 $(eval $(call pnr_stage,place,place_repair,scan_stitch,))
 $(eval $(call pnr_stage,cts,cts,place,flow/corners.tcl))
+$(eval $(call pnr_stage,groute,groute,cts,flow/corners.tcl))
+$(eval $(call pnr_stage,final,droute,groute,flow/corners.tcl))
 
 # Outline, macros, pins and power grid.
 floorplan: $(PNR_DIR)/pdn.odb
@@ -56,6 +61,16 @@ place: $(PNR_DIR)/place.odb $(PNR_DIR)/bta_place.png
 
 # Clock tree, timing repair at ss and ff.
 cts: $(PNR_DIR)/cts.odb
+
+# Global and detailed route, fill and checks: final.odb, .def, .v and .spef.
+route: $(PNR_DIR)/final.odb
+
+# Routed layout with the cells' layouts.
+gds: $(PNR_DIR)/final.gds
+
+# Everything after placement, with the clock report and the DFM count on
+# the routed database.
+final: $(PNR_DIR)/final.gds clock-report dfm-final check-final
 
 # The pin-order file is generated from the port tables.
 $(PNR_PINS): doc/interface.rst flow/make_pins.tcl
@@ -72,14 +87,78 @@ $(PNR_DIR)/bta_place.png: $(PNR_DIR)/place.odb flow/draw.tcl
 	@test -s $@
 
 # ============================================================================
+# GDS
+# ============================================================================
+
+# KLayout streams the routed DEF and merges the kit's cell layouts. The
+# macros have no layout and stay empty cells, black boxes.
+KLAYOUT      ?= klayout
+PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PNR_VTS      := R L SL
+PNR_LEFS     := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(PNR_VTS),$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PNR_PLATFORM)/lef/fakeram7_64x256.lef $(PNR_PLATFORM)/lef/fakeram_256x64.lef
+PNR_GDS_CELLS := $(foreach vt,$(PNR_VTS),$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
+	set -o pipefail; $(KLAYOUT) -zz \
+	    -rd def_file=$(abspath $(PNR_DIR)/final.def) \
+	    -rd out_file=$(abspath $@) \
+	    -rd tech_file=$(PNR_PLATFORM)/KLayout/asap7.lyt \
+	    -rd "lef_files=$(PNR_LEFS)" \
+	    -rd "gds_files=$(PNR_GDS_CELLS)" \
+	    -rd "allow_empty=fakeram*" \
+	    -r flow/gds.py 2>&1 | tee $(PNR_DIR)/gds.log
+	@test -s $@
+
+# ============================================================================
 # Checks
 # ============================================================================
 
 check-floorplan: $(PNR_DIR)/place.odb
 	set -o pipefail; $(LAYPNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/check_floorplan.log
 
+# The floorplan and scan targets held again on the routed database, with
+# the chains in the order of the clock tree stage.
+check-final: $(PNR_DIR)/final.odb
+	set -o pipefail; CHECK_DB=$(PNR_DIR)/final.odb CHECK_CHAINS=$(PNR_DIR)/bta.cts.chains \
+	    $(LAYPNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/check_final.log
+
 dfm: $(PNR_DIR)/place.odb
 	set -o pipefail; $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 | tee $(PNR_DIR)/dfm_count.log
+
+dfm-final: $(PNR_DIR)/final.odb
+	set -o pipefail; DFM_DB=$(PNR_DIR)/final.odb $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 \
+	    | tee $(PNR_DIR)/dfm_count_final.log
+
+# The DFM count must fail on a routed database with one trunk rewired on M3.
+check-bad-route: $(PNR_DIR)/final.odb
+	set -o pipefail; $(LAYPNR) -exit flow/bad_route_input.tcl 2>&1 | tee $(PNR_DIR)/bad_route_input.log
+	@if DFM_DB=$(PNR_DIR)/bad/trunk_fault.odb $(LAYPNR) -exit scripts/dfm_count.tcl \
+	    > $(PNR_DIR)/bad/dfm_count_route.log 2>&1; then \
+	    echo "dfm_count passed a trunk routed on M3" >&2; exit 1; fi
+	@grep -E '^trunk_wire_off|DFM COUNT FAILED' $(PNR_DIR)/bad/dfm_count_route.log
+
+# Skew and insertion delay of each clock, one session a corner. Every
+# corner is reported before the target fails.
+CLOCK_CORNERS := ss tt ff
+
+clock-report: $(PNR_DIR)/final.odb
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_CORNER=$$corner $(LAYPNR) -exit scripts/clock_report.tcl \
+	        > $(PNR_DIR)/clock_report_$$corner.log 2>&1 || failed=1; \
+	    sed -n '/^clock sinks/,$$p' $(PNR_DIR)/clock_report_$$corner.log; \
+	done; test $$failed -eq 0
+
+# The clock report must fail on a tree with one SRAM clock taken from the
+# root, ahead of the root delay.
+check-bad-clock: $(PNR_DIR)/cts.odb
+	set -o pipefail; $(LAYPNR) -exit flow/bad_clock_input.tcl 2>&1 | tee $(PNR_DIR)/bad_clock_input.log
+	@if CLOCK_DB=$(PNR_DIR)/bad/clock_fault.odb CLOCK_CORNER=ss $(LAYPNR) -exit scripts/clock_report.tcl \
+	    > $(PNR_DIR)/bad/clock_report.log 2>&1; then \
+	    echo "clock_report passed a tree with an SRAM on the root" >&2; exit 1; fi
+	@sed -n '/^clock sinks/,$$p' $(PNR_DIR)/bad/clock_report.log
+	@grep -F 'CLOCK REPORT FAILED' $(PNR_DIR)/bad/clock_report.log
 
 # Each check must fail on its faulty input: a DEF with one south pin moved
 # out of order, and a database with a shape on a reserved track and a padded
