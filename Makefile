@@ -9,7 +9,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/bta.toml
 
-.PHONY: all test picture vt-share model vectors bench-signoff early-signoff signoff-quick signoff clean
+.PHONY: all test picture vt-share route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
 
 all: place
 
@@ -59,10 +59,27 @@ vt-share: place
 	    echo "vt_share passed a limit of 1%" >&2; exit 1; fi
 
 # ============================================================================
+# Routed design
+# ============================================================================
+
+# Setup and hold of the routed stage's report over its corners, against zero
+# and the open items, and the same check seen to fail on a negative slack.
+route-slack: route
+	$(PYTHON) scripts/check_slack.py $(BUILD)/pnr/bta.final_timing.rpt signoff/pending
+	@if $(PYTHON) scripts/check_slack.py tests/cases/slack_negative.rpt signoff/pending > /dev/null; then \
+	    echo "check_slack passed a negative setup slack" >&2; exit 1; fi
+
+scan-shift-final: route
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/pnr/final.v
+
+xcheck-all: route
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLISTS="$(BUILD)/synth/bta.v $(BUILD)/pnr/place.v $(BUILD)/pnr/final.v"
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff bench-rows place check-floorplan check-bad dfm vt-share scan-shift scan-shift-bad xcheck xcheck-bad early-signoff equivalence-place
+TEST_STEPS := model vectors bench-signoff bench-rows place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack check-bad-route check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final
 
 test:
 	@passed=0; failed=0; \
