@@ -12,3 +12,9 @@ include tools/dft.mk
 
 # Equivalence of a netlist (NETLIST, default the synthesized one) to the RTL.
 equivalence: eqcheck
+
+.PHONY: equivalence-final
+
+# Equivalence of the routed netlist to the RTL.
+equivalence-final: $(PNR_DIR)/final.odb
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(PNR_DIR)/final.v SYNTH_DIR=$(BUILD)/synth
