@@ -11,10 +11,11 @@ foreach flavour {R L SL} {
 foreach master {fakeram7_64x256 fakeram_256x64} {
     read_lef [macro_lef $master]
 }
-read_def [stage_file place def]
+set stage [env_or DRAW_STAGE place]
+read_def [stage_file $stage def]
 
 # Cells and macros, without the supply mesh that would hide them.
 save_image -width 1600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    [file join $pnr_dir bta_place.png]
+    [file join $pnr_dir bta_$stage.png]
