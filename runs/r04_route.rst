@@ -87,3 +87,31 @@ recorded with the README's figures. The macros have only a typical timing
 view, so every figure that involves them is an estimate.
 
 .. image:: images/r04_route.png
+
+5 Sign-off run
+==============
+
+The whole sign-off command was run on a saved copy of this layout with four
+cores. Its report, as far as it had come when this record was made, read as
+below. The rows it marks as stale were open items that this layout closed,
+and have been taken off the open list.
+
+::
+
+  PASS  size         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  bench        16 of 16 items passed
+  OPEN  structure    fail unread_input: 29 unread inputs (reg_wdata[10] and more)
+  OPEN  crossings    fail unlisted/func: 212 crossings with no [[crossing]] entry
+  OPEN  electrical   fail port_buffers: 10 ports meet logic with no buffer or pad between
+  OPEN  slack        fail setup/func/SS: -0.009312 ns, ray_valid to u_ray_store.u_load_gate.u_icg/ENA
+  stale rows (check passed): antenna, placement, equiv, lvs, grid, parasitics, corners, rtl, macros
+
+The setup miss is the enable of the clock gate of the ray-load registers,
+which comes from the ``ray_valid`` pin register through the gate's enable
+logic; the router's extraction read it a few ps on the passing side. The
+unbuffered ports feed logic straight from the pin, which the sign-off
+command does not allow. The unread inputs are the write-data bits above the
+register fields, and the crossings are the register port's handshake and
+held bundles; both were answered by configuration entries after the run.

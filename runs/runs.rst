@@ -21,9 +21,13 @@ Run   Commit    Stage       WNS (ps) TNS (ps) Hold  Overflow DRC   Area (um2) Ce
 r01   none      synthesis   -74      n/a      n/a   n/a      n/a   n/a        135,565
 r02   6e17255   placement   +19.0    0        n/a   n/a      n/a   16,981     114,094, 126,621
 r03   e8343da   placement   +15.9    0        n/a   n/a      n/a   17,076     114,963, 126,722
+r04   22af22e   routed      +2.5     0        +0.9  0        0     20,869     114,963, 141,056
+r04   22af22e   sign-off    -9.3     -9.3     met   n/a      n/a   20,869     114,963, 141,056
 ===== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
-Area is the synthesized standard-cell area. The macros add 14,348 um2. Cell
+Area is the synthesized standard-cell area, and for r04 the routed cell
+area. The macros add 14,348 um2. The routed r04 row is the router's own
+extraction at SS and FF, and the sign-off row the sign-off command's. Cell
 counts include the 18 macros. r01 was made on a working copy of the RTL
 before its first commit, so it has no commit.
 
@@ -32,4 +36,5 @@ before its first commit, so it has no commit.
 
 Each run that decided something has a record of its own: *Seiana-BTA run
 r02: trial synthesis and first placement* and *Seiana-BTA run r03:
-placement with the reduced ray row*.
+placement with the reduced ray row* and *Seiana-BTA run r04: clock tree,
+routing and GDS*.

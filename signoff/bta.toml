@@ -10,10 +10,14 @@ patience = 3
 # Files
 # ============================================================================
 
+# The layout folder can be set to a saved copy (-D layout=FOLDER).
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/bta.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ============================================================================
 # Macros
@@ -84,6 +88,31 @@ scheme = "other"
 from   = ["rst_n", "rst_reg_n"]
 modes  = ["shift"]
 reason = "in test mode the port resets bypass the synchronizers by the reset wrapper's mux"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_q", "u_regs.core_ack_q"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.bundle_addr_q", "u_regs.bundle_write_q", "u_regs.bundle_wdata_q"]
+reason = "request bundle held on clk_reg from capture until the acknowledge returns, used by the core only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_q"]
+to     = ["u_regs.rdata_q"]
+reason = "read data held in the core until the request falls, loaded into the clk_reg read register on the edge where the synchronized acknowledge rises"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata"]
+reason = "write-data bits above the defined register fields are ignored, as the register map states"
 
 # ============================================================================
 # Scan
