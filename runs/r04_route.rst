@@ -106,7 +106,7 @@ and have been taken off the open list.
   OPEN  crossings    fail unlisted/func: 212 crossings with no [[crossing]] entry
   OPEN  electrical   fail port_buffers: 10 ports meet logic with no buffer or pad between
   OPEN  slack        fail setup/func/SS: -0.009312 ns, ray_valid to u_ray_store.u_load_gate.u_icg/ENA
-  stale rows (check passed): antenna, placement, equiv, lvs, grid, parasitics, corners, rtl, macros
+  stale rows (check passed): antenna, placement, equiv, lvs, grid, parasitics, corners, rtl, macros, power
 
 The setup miss is the enable of the clock gate of the ray-load registers,
 which comes from the ``ray_valid`` pin register through the gate's enable

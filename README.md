@@ -47,7 +47,7 @@ made the figure. Runs are recorded in `runs/`.
 | DFM: padding violations | 0 | 0 | r04 |
 | DFM: shapes on reserved tracks | 0 | 0 (779 M6 and 1,349 M7 tracks reserved) | r04 |
 | Router DRC, antennas | 0 | 0 and 0 | r04 |
-| LVS, equivalence, placement, grid | pass | pass in sign-off | r04 sign-off |
+| LVS, equivalence, placement, grid, power | pass | pass in sign-off | r04 sign-off |
 | IR drop | 2.5% per rail | not reported yet | |
 | Coverage | 90% of lines and branches | 100% lines, 99.7% branches | sign-off `--only`, 1eb7c88 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (the survivor is a queue entry the credits never fill) | sign-off `--only`, 1eb7c88 |
