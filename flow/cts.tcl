@@ -312,8 +312,11 @@ close $handle
 # Buffers are added between each clock port and its tree while the mean
 # insertion delay at ss stays more than half a buffer under the
 # specification's 380 ps. They are kept from repair, which would take them
-# out again.
+# out again. Extraction after routing reads the clk tree 8 to 10 ps faster
+# than this placement estimate (runs r04 and r05), so its estimate is aimed
+# 9 ps higher. The short clk_reg tree reads the same in both.
 set insertion_target 380.0
+set routing_offset   {clk 9.0 clk_reg 0.0}
 set delay_cell       BUFx4_ASAP7_75t_L
 
 foreach clock {clk clk_reg} {
@@ -325,7 +328,8 @@ foreach clock {clk clk_reg} {
     lassign [sampled_latency [get_clocks $clock] ss 4] mean
     set added 0
     set step  24.0
-    while {$insertion_target - $mean > $step / 2} {
+    set aim   [expr {$insertion_target + [dict get $routing_offset $clock]}]
+    while {$aim - $mean > $step / 2} {
         set before $mean
         set buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell $delay_cell \
             -location [list $x [expr {$y - 0.27 * $added}]] \

@@ -73,8 +73,36 @@ set band_min    [expr {40 * $row_height}]
 # Stacked fields therefore stand a row apart, rounded up to whole M4
 # tracks so that the pins stay on them.
 set m4_tracks   [[[block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+set m4_first    [microns [lindex $m4_tracks 0]]
 set m4_pitch    [microns [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]]
-set stack_top   $core_uy
+
+# The router reaches a macro pin only on a track, so each macro's lower
+# edge is put where its M4 pins fall on the M4 tracks.
+proc pin_residue {master} {
+    global m4_first m4_pitch
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    set centre [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                    return [expr {$m4_first - $centre}]
+                }
+            }
+        }
+    }
+    error "macro [$master getName] has no signal pin on M4"
+}
+
+proc snap_to_tracks {y master} {
+    global m4_pitch
+    set origin [pin_residue $master]
+    return [expr {$origin + $m4_pitch * floor(($y - $origin) / $m4_pitch + 1e-9)}]
+}
+
+set stack_top   [expr {[snap_to_tracks [expr {$core_uy - $ray_height}] $ray_master] + $ray_height}]
 set stack_gap   [expr {$m4_pitch * ceil($row_height / $m4_pitch - 1e-9)}]
 set stack_low   [expr {$stack_top - 4 * $ray_height - 3 * $stack_gap}]
 set band        [expr {$stack_low - $core_ly}]
@@ -124,7 +152,7 @@ foreach key [lsort [dict keys $ray_macros]] {
 # The queue macros stand back to back at the centre, on the band, with
 # their pins facing the two rows.
 set centre [snap [expr {($core_lx + $core_ux) / 2}] $site_width $core_lx]
-set node_y $stack_low
+set node_y [snap_to_tracks $stack_low $node_master]
 place_fixed [lindex $node_macros 0] [expr {$centre - $node_width}] $node_y R0
 place_fixed [lindex $node_macros 1] $centre $node_y MY
 

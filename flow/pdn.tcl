@@ -51,7 +51,7 @@ set stub_offset [expr {$stub_centre - $stub_width / 2 - $core_lx}]
 set stub_space  [expr {$stub_pitch / 2 - $stub_width}]
 
 set m8_width    1.600
-set m8_pitch    [microns [expr {42 * $m6_period}]]
+set m8_pitch    [microns [expr {21 * $m6_period}]]
 set m8_offset   1.000
 set m8_space    [expr {$m8_pitch / 2 - $m8_width}]
 
@@ -73,7 +73,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $stub_width -spacing $stub_space -pitch $stub_pitch -offset $stub_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_space -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_space -pitch $m8_pitch -offset $m8_offset \
+    -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_space -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -33,6 +33,46 @@ if {$slvt_share >= $slvt_limit} {
     set_dont_use *_ASAP7_75t_SL
 }
 
+# Clock gates on port transfers
+# A gate whose enable comes from an input port is clocked a whole gated
+# branch ahead of its registers, and the port's budget leaves its enable
+# little time. Such gates take the LVT cell, whose enable setup at SS is
+# 40 to 60 ps against 57 to 85 ps for the RVT cell of the wrapper.
+set port_gates 0
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+)_ASAP7_75t_R$} $master -> base]} {
+        continue
+    }
+    set enable [get_pins [$inst getName]/ENA]
+    set from_port 0
+    foreach start [get_fanin -to $enable -startpoints_only] {
+        if {[get_property $start is_port]} {
+            set from_port 1
+            break
+        }
+    }
+    if {!$from_port} {
+        continue
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    if {$twin eq "NULL"} {
+        error "no LVT twin of $master"
+    }
+    $inst swapMaster $twin
+    puts "clock gate [$inst getName] takes ${base}_ASAP7_75t_L, its enable comes from a port"
+    incr port_gates
+}
+if {$port_gates == 0} {
+    error "no clock gate has an enable from a port"
+}
+
+# Port buffers
+# Every switching port gets a buffer of its own, so that the port sees one
+# known load and the logic one known driver. Clock ports and the ports held
+# constant by case analysis are left out.
+buffer_ports -inputs -outputs
+
 # Design and setup repair
 estimate_parasitics -placement
 repair_design
