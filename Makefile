@@ -9,7 +9,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/bta.toml
 
-.PHONY: all test picture vt-share route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
+.PHONY: all test picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
 
 all: place
 
@@ -36,7 +36,7 @@ vectors:
 # ============================================================================
 
 bench-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 early-signoff: place
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early
@@ -44,8 +44,24 @@ early-signoff: place
 signoff-quick:
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out $(BUILD)/signoff/quick
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# The whole sign-off run on the routed layout, then the project's own checks
+# of the targets that the command does not measure. Every part runs, and the
+# target fails unless the command says SIGNOFF PASS and every check passes.
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_OUT    := $(BUILD)/signoff/bta
+SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report scan-shift-final xcheck-all
+
+signoff: final
+	@failed=""; \
+	set -o pipefail; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed command"; \
+	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed verdict"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "=== make $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF NOT PASSED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PASSED: the command and $(words $(SIGNOFF_CHECKS)) own checks"
 
 # ============================================================================
 # Threshold-voltage share
@@ -57,6 +73,10 @@ vt-share: place
 	$(PYTHON) scripts/vt_share.py $(BUILD)/pnr/place.v 35
 	@if $(PYTHON) scripts/vt_share.py $(BUILD)/pnr/place.v 1 > /dev/null; then \
 	    echo "vt_share passed a limit of 1%" >&2; exit 1; fi
+
+# The same share on the routed netlist.
+vt-share-final: route
+	$(PYTHON) scripts/vt_share.py $(BUILD)/pnr/final.v 35
 
 # ============================================================================
 # Routed design
