@@ -258,16 +258,25 @@ the block's supply pins, joined by via stacks to the rails and to the macros'
 M4 supply pins. The via stacks avoid the reserved M6 and M7 tracks. Signals
 use M1 to M7.
 
-The M9 straps are 1.6 um wide every 21.6 um and the M8 straps 1.6 um wide
-every 10.75 um, a pitch that keeps them clear of the reserved tracks below.
-Narrow M5 stubs on free M7 tracks carry the rails up to the mesh with
-single-cut via stacks, because a full strap crossing on M6 and M7 would cover
-reserved tracks.
+The M9 straps are 1.6 um wide every 21.6 um. The M8 straps are 1.6 um wide
+every 5.376 um for each net, which is 21 periods of the reserved M6 tracks, so
+that every via stack finds free tracks at the same offset. The M8 straps run
+out to the die edge, because the macro columns stand outside the outermost
+M9 straps. Narrow M5 stubs (24 nm) every 5.376 um on free M7 tracks carry the
+rails and the macros' M4 supply pins up to the mesh with single-cut via
+stacks, two at each crossing of a stub and a strap, because a full strap
+crossing on M6 and M7 would cover reserved tracks.
 
 The static drop limit is 2.5% of the supply on each rail, which is 17.5 mV
-at the typical corner's 0.7 V where the sign-off command measures it, with
-2.5 mW counted for each macro (45 mW for 18). The drop is measured on the
-routed design with the workload's activity.
+at the typical corner's 0.7 V where the sign-off command measures it. Each
+macro draws its own power at the workload plus the 2.5 mW that the
+specification adds, about 6.5 mW or 9.3 mA. Three stubs of each net cross a
+ray-state macro, so each carries about 74 uA for every micron of its length
+over the macro, at 19.3 ohm/um. Between two crossings a distance L apart the
+drop along the stub peaks at 74 uA/um x 19.3 ohm/um x L^2 / 8, which is
+21 mV for L = 10.75 um and 5.2 mV for L = 5.376 um. The strap pitch is
+therefore set by the macros. The logic draws about 60 mW over 36,000 um2,
+for which either pitch is enough.
 
 9 Manufacturability rules
 =========================
