@@ -92,6 +92,28 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # pdngen warns that the grid is cut off until the stacks below are built.
 pdngen -failed_via_report [file join $pnr_dir $design.pdn_failed_vias.rpt]
 
+# The M8 straps reach the die edge, and pdngen makes pins of their ends too.
+# The block's supply pins are the M9 straps alone.
+foreach net_name {VDD VSS} {
+    foreach bterm [[[block] findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set kept {}
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M9"} {
+                    lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach box $kept {
+                odb::dbBox_create $bpin {*}$box
+            }
+            $bpin setPlacementStatus $status
+        }
+    }
+}
+
 # ============================================================================
 # Stacks from the M5 stubs to M8
 # ============================================================================
