@@ -19,7 +19,7 @@ PNR_NET_LAYERS_MISSES := report_net_routing -violators
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_PINS PNR_THREADS PNR_NET_LAYERS PNR_NET_LAYERS_REPORT \
        PNR_NET_LAYERS_MISSES
 
-.PHONY: floorplan place cts route gds final clock-report check-bad-clock check-bad-route dfm-final check-final check-floorplan dfm check-bad equivalence-place pnr-inputs
+.PHONY: floorplan place cts route gds final clock-report clock-report-listed check-bad-clock check-bad-route dfm-final check-final check-floorplan dfm check-bad equivalence-place pnr-inputs
 
 # ============================================================================
 # Stages
@@ -70,7 +70,7 @@ gds: $(PNR_DIR)/final.gds
 
 # Everything after placement, with the clock report and the DFM count on
 # the routed database.
-final: $(PNR_DIR)/final.gds clock-report dfm-final check-final
+final: $(PNR_DIR)/final.gds clock-report-listed dfm-final check-final
 
 # The pin-order file is generated from the port tables.
 $(PNR_PINS): doc/interface.rst flow/make_pins.tcl
@@ -149,6 +149,15 @@ clock-report: $(PNR_DIR)/final.odb
 	        > $(PNR_DIR)/clock_report_$$corner.log 2>&1 || failed=1; \
 	    sed -n '/^clock sinks/,$$p' $(PNR_DIR)/clock_report_$$corner.log; \
 	done; test $$failed -eq 0
+
+# In the flow and CI, a miss of the clock report that signoff/pending lists
+# under the key clock-report is printed and let pass. make signoff runs the
+# report itself and fails on it.
+clock-report-listed: $(PNR_DIR)/final.odb
+	@if $(MAKE) --no-print-directory clock-report; then :; \
+	elif grep -q '^clock-report ' signoff/pending; then \
+	    echo "clock report: the miss is listed in signoff/pending"; \
+	else exit 1; fi
 
 # The clock report must fail on a tree with one SRAM clock taken from the
 # root, ahead of the root delay.
