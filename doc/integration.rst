@@ -9,24 +9,137 @@ Seiana-BTA ray box-test array: integration notes
 1 Hand-off views
 ================
 
-The block is handed over as one hard macro. ``make`` builds each view from a
-clean checkout.
+``bta`` is handed over as one hard macro. ``make handoff`` builds the views
+into ``build/handoff/`` from the routed layout (``build/pnr/final.*``), the
+committed constraints and the pin-order file. A view is made again only when
+its own inputs change. ``make check-handoff`` checks the folder against the
+routed DEF (section 1.5).
 
-=============== ==================================== ==========================
-View            File                                 Made by
-=============== ==================================== ==========================
-GDS             ``build/pnr/final.gds``              ``make gds``
-routed database ``build/pnr/final.odb``, ``.def``    ``make route``
-netlist         ``build/pnr/final.v``                ``make route``
-parasitics      ``build/pnr/final_CORNER.spef``      ``make route``
-abstract        ``build/pnr/bta.lef``                ``make views``
-timing views    ``build/pnr/bta_CORNER.lib``         ``make views``
-constraints     ``constraints/bta_func.sdc``,
-                ``constraints/bta_shift.sdc``        committed
-pin order       ``flow/bta.pins``                    committed
-scan chains     ``build/pnr/bta.chains``             ``make place``
-DFM counts      ``build/pnr/dfm_counts.rpt``         ``make dfm``
-=============== ==================================== ==========================
+1.1 Files
+---------
+
+The folder contains the files below.
+
+================= ================================================ ===========================
+File              Content                                          Made from
+================= ================================================ ===========================
+``bta.gds``       layout with the cell layouts merged, the 18      ``final.gds``, copied
+                  macros as empty cells
+``bta.lef``       abstract, ``MACRO bta`` (section 1.2)            ``final.odb``
+``bta_ss.lib``    timing view at SS 0.63 V 100 C (section 1.3)     ``final.odb``
+``bta_tt.lib``    timing view at TT 0.70 V 25 C                    ``final.odb``
+``bta_ff.lib``    timing view at FF 0.77 V 0 C                     ``final.odb``
+``bta.v``         routed netlist without the fill cells            ``final.odb``
+``bta.spef``      parasitics extracted from the routed wires       ``final.spef``, copied
+``bta_func.sdc``  functional-mode constraints                      ``constraints/``, copied
+``bta_shift.sdc`` scan-shift constraints                           ``constraints/``, copied
+``bta.chains``    33 scan chains with clock, length and flops in   ``bta.cts.chains``, copied
+                  shift order
+``bta.pins``      edge and order of every pin                      ``flow/bta.pins``, copied
+================= ================================================ ===========================
+
+The fill cells are left out of ``bta.v`` because they hold no devices and
+no signal pins, and are more than three quarters of all instances. The taps
+stay. The SPEF and the netlist come from the same database. OpenSTA read the
+two files of run r05 together without an unknown net, and annotated every
+driver but 163 full-adder outputs that have no load.
+
+1.2 Abstract
+------------
+
+The abstract has one pin for each of the 1,098 signal ports, on M5 at the
+south and north edges, and the supply pins ``VDD`` and ``VSS``. Every layer
+that the block uses is blocked over the whole die, except the reserved tracks
+of M6 and M7 (section 3). On those two layers the blockage leaves each
+reserved track open over its wire width and one minimum spacing on either
+side, which is 0.096 um for both layers. A wire of the layer's own width on a
+reserved track then keeps the minimum spacing to the block's metal. In run
+r05 the DFM count found no shape of the block on a reserved track.
+
+1.3 Timing views
+----------------
+
+Each view is written in a session that loads only its own corner. With
+several corners loaded, the fast view would take the slow corner's
+clock-to-output and hide hold misses at the top. The design is timed in the
+functional mode on the parasitics extracted from the routed wires with the
+kit's extraction rules. The kit has one set of rules, so the wires have the
+same resistance and capacitance at every corner.
+
+The views leave out the port driver of the constraints
+(``set_driving_cell``), because the top times its own drivers into the
+block's inputs. The constraints are read from a copy without that line,
+since ``set_drive`` does not override a driving cell once one is set. Input
+constraints are tables over the input transition, and output arcs over
+transition and load. In run r05 a TT view written with the driver, and one
+written without the driver and the port loads, were both the same as the
+delivered one, so the copy only guards against a model writer that counts
+them.
+
+The library and cell names are given below.
+
+============== ============= ========= ============================
+File           Library       Cell      Corner
+============== ============= ========= ============================
+``bta_ss.lib`` ``bta_ss``    ``bta``   SS, 0.63 V, 100 C
+``bta_tt.lib`` ``bta_tt``    ``bta``   TT, 0.70 V, 25 C
+``bta_ff.lib`` ``bta_ff``    ``bta``   FF, 0.77 V, 0 C
+============== ============= ========= ============================
+
+Note that the model writer leaves out path exceptions with ``-to`` or
+``-through``, which includes the bounds between ``clk`` and ``clk_reg``. A
+crossing path can then be checked tighter than the constraints allow. No
+view of the scan-shift mode is written.
+
+1.4 Port timing without the driver
+----------------------------------
+
+With ideal inputs the block's hold at a few ``clk`` inputs is met only once
+the top's path adds delay. The worst such input is ``ray_data[116]``, whose
+pin loads 10.2 fF at SS and which reaches a register clocked 49 ps after the
+reference register of the port budgets. The slacks of the sessions that
+wrote the views of run r05 (commit ``10933d2``) are listed below.
+
+====== ============= ============ ==================================
+Corner Setup WNS     Hold WNS     Worst hold end
+====== ============= ============ ==================================
+SS     +7.51 ps      -22.18 ps    ``u_ray_store.load_data_q[116]``
+TT     +145.19 ps    -14.24 ps
+FF     +187.54 ps    -11.45 ps
+====== ============= ============ ==================================
+
+With the constraints' driver in place the same input holds by +22.1 ps at
+SS. The views give the hold constraint of each input against the block's
+clock pin, so the top's own timing checks it.
+
+1.5 Checks
+----------
+
+``make check-handoff`` runs the hand-off check, which passes only if every
+item below holds.
+
+========================= =====================================================
+Item                      Requirement
+========================= =====================================================
+files                     all eleven files of section 1.1 exist and are not
+                          empty
+netlist                   ``bta.v`` has ``module bta`` with its ports
+abstract outline          ``MACRO bta`` with a ``SIZE`` equal to the DEF's
+                          ``DIEAREA``
+abstract pins             exactly one ``PIN`` for each port, of the port's
+                          direction, and no signal pin besides
+reserved tracks           no abstract blockage on M6 or M7 meets a
+                          reserved-track blockage of the DEF
+timing views              ``cell (bta)`` with a pin of the port's direction
+                          for each port, the corner's supply as
+                          ``nom_voltage``, and at least one output with an arc
+                          from a clock pin
+========================= =====================================================
+
+``make check-bad-handoff`` builds a copy of the folder whose abstract has lost
+its first pin (``clk``) and passes only if the check fails on it with that
+one miss. On the views of run r05 the check passed, and on the copy it failed
+with ``MISS  bta.lef: no PIN for 1 port(s): clk``.
 
 2 Clocks and resets
 ===================

@@ -1,0 +1,207 @@
+# ----------------------------------------------------------------------------
+# handoff.tcl    One hand-off view of the routed bta
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+set view     [env_or HANDOFF_VIEW ""]
+set out_file [env_or HANDOFF_OUT ""]
+if {$view ni {lef netlist lib}} {
+    error "HANDOFF_VIEW must be lef, netlist or lib, not '$view'"
+}
+if {$out_file eq ""} {
+    error "HANDOFF_OUT names no file for the $view view"
+}
+file mkdir [file dirname $out_file]
+
+# ============================================================================
+# Abstract
+# ============================================================================
+
+# The block's reserved M6 and M7 tracks are left open over the whole die for
+# the chip's buses. The abstract blocks each layer in use over the die, so on
+# those layers the blockage is cut back to the reserved obstructions and their
+# spacing on either side, where the router kept the block's own metal away.
+proc open_reserved_tracks {lef_text} {
+    set tech [[ord::get_db] getTech]
+    set die  [[block] getDieArea]
+    set micron [[ord::get_db] getDbuPerMicron]
+    set reserved [dict create]
+    foreach {name step} [block_property dfm_reserved_tracks] {
+        set layer [$tech findLayer $name]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set spacing [$layer getSpacing]
+        set bands {}
+        foreach obstruction [[block] getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] ne $name} {
+                continue
+            }
+            if {$horizontal && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+                lappend bands [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+            } elseif {!$horizontal && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+                lappend bands [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+            }
+        }
+        if {[llength $bands] == 0} {
+            error "no reserved obstruction on $name in the routed database"
+        }
+        set low  [expr {$horizontal ? [$die yMin] : [$die xMin]}]
+        set high [expr {$horizontal ? [$die yMax] : [$die xMax]}]
+        set lines {}
+        set start $low
+        foreach band [lsort -integer -index 0 $bands] {
+            lassign $band band_low band_high
+            if {$band_low > $start} {
+                lappend lines [obstruction_line $horizontal $die $start $band_low $micron]
+            }
+            set start [expr {max($start, $band_high)}]
+        }
+        if {$start < $high} {
+            lappend lines [obstruction_line $horizontal $die $start $high $micron]
+        }
+        dict set reserved $name [list [llength $bands] $lines]
+    }
+
+    # Each reserved layer must come from the writer as one die-sized blockage.
+    set die_rect [format {RECT 0 0 %s %s ;} \
+        [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
+    set result {}
+    set in_obs 0
+    set layer ""
+    set replaced {}
+    foreach line [split $lef_text \n] {
+        set words [string trim $line]
+        if {$words eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && $words eq "END"} {
+            set in_obs 0
+            set layer ""
+        } elseif {$in_obs && [regexp {^LAYER (\S+) ;$} $words -> name]} {
+            set layer $name
+            lappend result $line
+            if {[dict exists $reserved $layer]} {
+                lappend result {*}[lindex [dict get $reserved $layer] 1]
+                lappend replaced $layer
+            }
+            continue
+        } elseif {$in_obs && [dict exists $reserved $layer]} {
+            if {[regsub -all {\s+} $words " "] ne $die_rect} {
+                error "abstract blockage on $layer is not the whole die: $words"
+            }
+            continue
+        }
+        lappend result $line
+    }
+    foreach name [dict keys $reserved] {
+        if {$name ni $replaced} {
+            error "abstract has no blockage on $name to open"
+        }
+        puts "abstract: $name open on [lindex [dict get $reserved $name] 0] reserved tracks"
+    }
+    return [join $result \n]
+}
+
+proc obstruction_line {horizontal die low high micron} {
+    if {$horizontal} {
+        set box [list [$die xMin] $low [$die xMax] $high]
+    } else {
+        set box [list $low [$die yMin] $high [$die yMax]]
+    }
+    return "     RECT  [join [lmap value $box {format %.3f [expr {$value / double($micron)}]}] { }] ;"
+}
+
+if {$view eq "lef"} {
+    read_db [stage_file final odb]
+    set handle [file tempfile whole_abstract bta_abstract.lef]
+    close $handle
+    write_abstract_lef -bloat_occupied_layers $whole_abstract
+    set handle [open $whole_abstract r]
+    set text [read $handle]
+    close $handle
+    file delete $whole_abstract
+    set handle [open $out_file w]
+    puts -nonewline $handle [open_reserved_tracks $text]
+    close $handle
+}
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+# Fill cells carry no devices and no signal pins, and are most of the
+# instances, so they are left out of the netlist. Taps stay.
+if {$view eq "netlist"} {
+    read_db [stage_file final odb]
+    set fill_masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match FILLER* [$master getName]]} {
+                lappend fill_masters [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $fill_masters $out_file
+}
+
+# ============================================================================
+# Timing view
+# ============================================================================
+
+# The parent models its own drivers into the block's inputs, so the port
+# driver of the constraints must stay out of every arc. set_drive cannot
+# replace a driving cell once one is set, so the SDC is read from a copy
+# without its set_driving_cell lines. The loads and the rest stay as written.
+proc sdc_without_drivers {sdc} {
+    set handle [open $sdc r]
+    set lines [split [read $handle] \n]
+    close $handle
+    set kept {}
+    set dropped 0
+    foreach line $lines {
+        if {[regexp {^\s*set_driving_cell\s} $line]} {
+            if {[string index [string trimright $line] end] eq "\\"} {
+                error "$sdc: a set_driving_cell line runs on, so it cannot be dropped alone"
+            }
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    set handle [file tempfile copy bta_handoff.sdc]
+    puts $handle [join $kept \n]
+    close $handle
+    puts "timing view: $dropped set_driving_cell line(s) of $sdc left out"
+    return $copy
+}
+
+# One corner a session: with several loaded, the fast view takes the slow
+# corner's clock-to-output and hides hold misses at the top.
+if {$view eq "lib"} {
+    set corner [env_or HANDOFF_CORNER ""]
+    if {![dict exists $corner_kit $corner]} {
+        error "HANDOFF_CORNER must be one of [dict keys $corner_kit], not '$corner'"
+    }
+    set sdc_copy [sdc_without_drivers $sdc_file]
+    set sdc_file $sdc_copy
+    open_corners [stage_file final odb] [list $corner] 1
+    file delete $sdc_copy
+
+    # Extraction reaches the timer only through a SPEF, so one is written and
+    # read back.
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    set handle [file tempfile spef_copy bta_handoff.spef]
+    close $handle
+    write_spef $spef_copy
+    read_spef $spef_copy
+    file delete $spef_copy
+
+    write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $out_file
+
+    puts "slack at $corner on the routed parasitics, port driver left out:"
+    report_worst_slack -max -digits 2
+    report_worst_slack -min -digits 2
+}
+
+puts "wrote $view view [file normalize $out_file], [file size $out_file] bytes"

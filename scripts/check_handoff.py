@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_handoff.py    Hand-off views against the routed layout
+# ----------------------------------------------------------------------------
+"""Usage: check_handoff.py HANDOFF_DIR DEF
+
+Prints a MISS line for each failure and exits 1 if there is any.
+"""
+import os
+import re
+import sys
+
+DESIGN = "bta"
+CORNERS = ("ss", "tt", "ff")
+FILES = ["bta.gds", "bta.lef"] + [f"bta_{corner}.lib" for corner in CORNERS] + [
+    "bta.v", "bta.spef", "bta_func.sdc", "bta_shift.sdc", "bta.chains", "bta.pins"]
+
+# Supply of each kit corner, as its Liberty views give it.
+CORNER_VOLTAGE = {"ss": 0.63, "tt": 0.70, "ff": 0.77}
+
+misses = []
+
+
+def miss(text):
+    print(f"MISS  {text}")
+    misses.append(text)
+
+
+def names(items, limit=8):
+    items = sorted(items)
+    text = ", ".join(items[:limit])
+    return text + (f" and {len(items) - limit} more" if len(items) > limit else "")
+
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
+
+
+def netlist_ports(path):
+    ports = {}
+    in_module = False
+    with open(path) as handle:
+        for line in handle:
+            if not in_module:
+                in_module = re.match(rf"\s*module\s+{DESIGN}\b", line) is not None
+                continue
+            if line.lstrip().startswith("endmodule"):
+                break
+            match = DECLARATION.match(line)
+            if not match:
+                continue
+            direction, msb, lsb, declared = match.groups()
+            for name in (word.strip() for word in declared.split(",")):
+                if msb is None:
+                    ports[name] = direction
+                    continue
+                step = 1 if int(lsb) >= int(msb) else -1
+                for bit in range(int(msb), int(lsb) + step, step):
+                    ports[f"{name}[{bit}]"] = direction
+    return ports
+
+
+# ============================================================================
+# DEF
+# ============================================================================
+
+def def_outline(path):
+    """Die size in microns and the routing blockages by layer, in DEF units."""
+    units = None
+    die = None
+    blockages = {}
+    in_blockages = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                points = [int(value) for value in re.findall(r"-?\d+", line)]
+                xs, ys = points[0::2], points[1::2]
+                die = (xs, ys)
+            elif words[0] == "BLOCKAGES":
+                in_blockages = True
+            elif in_blockages and words[:2] == ["END", "BLOCKAGES"]:
+                break
+            elif words[0] in ("SPECIALNETS", "NETS"):
+                break
+            elif in_blockages:
+                match = re.match(r"\s*-\s+LAYER\s+(\S+).*RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*"
+                                 r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    box = tuple(int(value) for value in match.groups()[1:])
+                    blockages.setdefault(match.group(1), []).append(box)
+    if units is None or die is None:
+        return None, blockages, units
+    xs, ys = die
+    size = ((max(xs) - min(xs)) / units, (max(ys) - min(ys)) / units)
+    return size, blockages, units
+
+
+# ============================================================================
+# LEF
+# ============================================================================
+
+def lef_macro(path):
+    """SIZE, PINs (direction and use) and OBS rectangles of MACRO bta."""
+    size = None
+    pins = []
+    obstructions = {}
+    found = False
+    pin = None
+    in_obs = False
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                found = found or words[1] == DESIGN
+                if words[1] != DESIGN and found:
+                    break
+                continue
+            if not found:
+                continue
+            if words[0] == "SIZE" and pin is None and not in_obs:
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and pin is None:
+                pin = {"name": words[1], "direction": None, "use": "SIGNAL"}
+            elif pin is not None and words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif pin is not None and words[0] == "USE":
+                pin["use"] = words[1]
+            elif pin is not None and words == ["END", pin["name"]]:
+                pins.append(pin)
+                pin = None
+            elif pin is None and words[0] == "OBS":
+                in_obs = True
+            elif in_obs and words[0] == "LAYER":
+                layer = words[1]
+            elif in_obs and words[0] == "RECT":
+                box = tuple(float(value) for value in words[1:5])
+                obstructions.setdefault(layer, []).append(box)
+            elif in_obs and words[0] == "END":
+                in_obs = False
+            elif words == ["END", DESIGN]:
+                break
+    return found, size, pins, obstructions
+
+
+def check_lef(path, ports, die_size, blockages, units, def_label):
+    found, size, pins, obstructions = lef_macro(path)
+    if not found:
+        miss(f"{os.path.basename(path)}: no MACRO {DESIGN}")
+        return
+    if size is None:
+        miss(f"{os.path.basename(path)}: MACRO {DESIGN} has no SIZE")
+    elif die_size is not None and any(abs(a - b) > 0.0005 for a, b in zip(size, die_size)):
+        miss(f"{os.path.basename(path)}: SIZE {size[0]} BY {size[1]} is not the DEF die "
+             f"{die_size[0]} by {die_size[1]}")
+
+    counts = {}
+    for pin in pins:
+        counts[pin["name"]] = counts.get(pin["name"], 0) + 1
+    absent = [name for name in ports if name not in counts]
+    doubled = [name for name in ports if counts.get(name, 0) > 1]
+    strays = [pin["name"] for pin in pins
+              if pin["name"] not in ports and pin["use"] not in ("POWER", "GROUND")]
+    turned = [name for name in ports
+              for pin in pins if pin["name"] == name and pin["direction"] != ports[name].upper()]
+    if absent:
+        miss(f"bta.lef: no PIN for {len(absent)} port(s): {names(absent)}")
+    if doubled:
+        miss(f"bta.lef: more than one PIN for {len(doubled)} port(s): {names(doubled)}")
+    if strays:
+        miss(f"bta.lef: {len(strays)} signal PIN(s) that the netlist lacks: {names(strays)}")
+    if turned:
+        miss(f"bta.lef: {len(turned)} PIN(s) with another direction than the port: {names(turned)}")
+    supplies = sorted(pin["name"] for pin in pins if pin["use"] in ("POWER", "GROUND"))
+    print(f"bta.lef: SIZE {' BY '.join(map(str, size or ('?', '?')))}, {len(pins)} PINs, "
+          f"supplies {', '.join(supplies) or 'none'}")
+
+    # The reserved tracks must stay open over the block for the chip's buses.
+    if die_size is None:
+        return
+    if not blockages:
+        miss(f"{def_label}: no routing blockage of the reserved tracks")
+    for layer, boxes in sorted(blockages.items()):
+        rects = obstructions.get(layer, [])
+        blocked = 0
+        for box in boxes:
+            low_x, low_y, high_x, high_y = (value / units for value in box)
+            if any(rect[0] < high_x and rect[2] > low_x and rect[1] < high_y and rect[3] > low_y
+                   for rect in rects):
+                blocked += 1
+        if blocked:
+            miss(f"bta.lef: OBS on {layer} covers {blocked} of {len(boxes)} reserved tracks")
+        else:
+            print(f"bta.lef: {len(boxes)} reserved {layer} tracks open, {len(rects)} OBS rectangles")
+
+
+# ============================================================================
+# Liberty
+# ============================================================================
+
+TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z0-9_.\-+\[\]!\']+|[(){}:;,]|\S')
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attrs = {}
+        self.groups = []
+
+    def children(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def parse_liberty(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    tokens = TOKEN.findall(text)
+    position = 0
+
+    def unquote(token):
+        return token[1:-1] if token.startswith('"') else token
+
+    def statement(parent):
+        nonlocal position
+        name = tokens[position]
+        position += 1
+        if tokens[position] == ":":
+            value = []
+            position += 1
+            while tokens[position] != ";":
+                value.append(unquote(tokens[position]))
+                position += 1
+            position += 1
+            parent.attrs[name] = " ".join(value)
+            return
+        if tokens[position] != "(":
+            raise ValueError(f"unexpected '{tokens[position]}' after '{name}'")
+        args = []
+        position += 1
+        while tokens[position] != ")":
+            if tokens[position] != ",":
+                args.append(unquote(tokens[position]))
+            position += 1
+        position += 1
+        if position < len(tokens) and tokens[position] == "{":
+            group = Group(name, args)
+            position += 1
+            while tokens[position] != "}":
+                statement(group)
+            position += 1
+            parent.groups.append(group)
+        elif position < len(tokens) and tokens[position] == ";":
+            position += 1
+
+    top = Group("file", [])
+    while position < len(tokens):
+        statement(top)
+    return top
+
+
+def check_liberty(path, corner, ports):
+    label = os.path.basename(path)
+    try:
+        with open(path) as handle:
+            top = parse_liberty(handle.read())
+    except (IndexError, ValueError) as error:
+        miss(f"{label}: does not parse ({error or 'ends early'})")
+        return
+    libraries = top.children("library")
+    if len(libraries) != 1:
+        miss(f"{label}: {len(libraries)} library groups, not one")
+        return
+    library = libraries[0]
+    try:
+        voltage = float(library.attrs.get("nom_voltage", "nan"))
+    except ValueError:
+        voltage = float("nan")
+    if not abs(voltage - CORNER_VOLTAGE[corner]) < 0.005:
+        miss(f"{label}: nom_voltage {library.attrs.get('nom_voltage')} is not the "
+             f"{corner} supply {CORNER_VOLTAGE[corner]}")
+    cells = [cell for cell in library.children("cell") if cell.args == [DESIGN]]
+    if len(cells) != 1:
+        miss(f"{label}: no cell ({DESIGN})")
+        return
+    cell = cells[0]
+
+    widths = {}
+    for kind in library.children("type"):
+        try:
+            low, high = sorted((int(kind.attrs["bit_from"]), int(kind.attrs["bit_to"])))
+        except (KeyError, ValueError):
+            continue
+        widths[kind.args[0]] = range(low, high + 1)
+    pins = {}
+    for pin in cell.children("pin"):
+        pins[pin.args[0]] = pin
+    for bus in cell.children("bus"):
+        members = bus.children("pin")
+        for pin in members:
+            name = pin.args[0] if "[" in pin.args[0] else f"{bus.args[0]}[{pin.args[0]}]"
+            pin.attrs.setdefault("direction", bus.attrs.get("direction"))
+            pins[name] = pin
+        if not members:
+            for bit in widths.get(bus.attrs.get("bus_type"), []):
+                pins[f"{bus.args[0]}[{bit}]"] = bus
+
+    absent = [name for name in ports if name not in pins]
+    turned = [name for name in ports if name in pins and pins[name].attrs.get("direction") != ports[name]]
+    if absent:
+        miss(f"{label}: no pin for {len(absent)} port(s): {names(absent)}")
+    if turned:
+        miss(f"{label}: {len(turned)} pin(s) with another direction than the port: {names(turned)}")
+
+    clocks = {name for name, pin in pins.items() if pin.attrs.get("clock") == "true"}
+    clocked = set()
+    for name, pin in pins.items():
+        if pin.attrs.get("direction") != "output":
+            continue
+        for timing in pin.children("timing"):
+            if (timing.attrs.get("timing_type") in ("rising_edge", "falling_edge")
+                    and timing.attrs.get("related_pin") in clocks):
+                clocked.add(name)
+    if not clocked:
+        miss(f"{label}: no output has a timing arc from a clock pin")
+    print(f"{label}: library {library.args[0]}, nom_voltage {voltage}, {len(pins)} pins, "
+          f"clocks {', '.join(sorted(clocks)) or 'none'}, {len(clocked)} clocked outputs")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    if len(sys.argv) != 3:
+        raise SystemExit(__doc__)
+    folder, def_path = sys.argv[1], sys.argv[2]
+
+    present = set()
+    for name in FILES:
+        path = os.path.join(folder, name)
+        if not os.path.isfile(path):
+            miss(f"{name}: missing")
+        elif os.path.getsize(path) == 0:
+            miss(f"{name}: empty")
+        else:
+            present.add(name)
+
+    ports = netlist_ports(os.path.join(folder, "bta.v")) if "bta.v" in present else {}
+    if "bta.v" in present and not ports:
+        miss(f"bta.v: no port of module {DESIGN}")
+    if ports:
+        print(f"bta.v: {len(ports)} port bits")
+
+    die_size, blockages, units = (None, {}, None)
+    if os.path.isfile(def_path):
+        die_size, blockages, units = def_outline(def_path)
+    if die_size is None:
+        miss(f"{def_path}: no UNITS or DIEAREA")
+    else:
+        print(f"{os.path.basename(def_path)}: die {die_size[0]} by {die_size[1]} um")
+
+    if "bta.lef" in present and ports:
+        check_lef(os.path.join(folder, "bta.lef"), ports, die_size, blockages, units,
+                  os.path.basename(def_path))
+    for corner in CORNERS:
+        name = f"bta_{corner}.lib"
+        if name in present and ports:
+            check_liberty(os.path.join(folder, name), corner, ports)
+
+    if misses:
+        print(f"HANDOFF CHECK FAILED: {len(misses)} miss(es) in {folder}")
+        return 1
+    print(f"HANDOFF CHECK PASSED: {len(FILES)} files in {folder}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
