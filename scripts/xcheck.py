@@ -125,15 +125,34 @@ def output_register(netlist, port):
         net = gate_netlist.clean(inst.pins["A"])
 
 
+def buffered(netlist, net):
+    """The net and every net that buffers drive from it, without inversion,
+    such as the net behind a port buffer."""
+    nets = {net}
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for inst, pin in netlist.loads.get(current, []):
+            if base_name(inst.master).startswith("BUF") and pin == "A":
+                output = gate_netlist.clean(inst.pins["Y"])
+                if output not in nets:
+                    nets.add(output)
+                    pending.append(output)
+    return nets
+
+
 def reset_nets(netlist, port):
     """Nets of the internal reset of one domain, with True where the net is
     low in reset. The root is the cell that selects the port reset in test
-    mode, so it reads both the port and test_mode."""
+    mode, so it reads both the port and test_mode, each directly or through
+    buffers."""
+    port_nets = buffered(netlist, netlist.net_of(port))
+    mode_nets = buffered(netlist, netlist.net_of("test_mode"))
     roots = []
     for inst in netlist.instances.values():
         inputs = {gate_netlist.clean(value) for pin, value in inst.pins.items()
                   if not gate_netlist.is_output(inst.master, pin)}
-        if port in inputs and "test_mode" in inputs:
+        if inputs & port_nets and inputs & mode_nets:
             output = [gate_netlist.clean(value) for pin, value in inst.pins.items()
                       if gate_netlist.is_output(inst.master, pin)]
             roots += output
