@@ -102,17 +102,18 @@ xcheck-all: route
 TEST_STEPS := model vectors bench-signoff bench-rows place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack check-bad-route check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff check-bad-handoff
 
 test:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; names=""; \
 	for step in $(TEST_STEPS); do \
 	    echo "=== make $$step"; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
 	    else \
-	        failed=$$((failed + 1)); echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	        failed=$$((failed + 1)); names="$$names $$step"; \
+	        echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
 	    fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed$${names:+ ($${names# })}"; \
 	test $$failed -eq 0
 
 clean:
