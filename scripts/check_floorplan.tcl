@@ -398,6 +398,12 @@ result [expr {abs($clock_x - $die_centre) <= 0.1 * [$die dx]}] \
 
 puts "scan chains"
 
+# The kit's one-input repeaters: buffers, inverters, clock inverters (which
+# repair also takes for data) and hold buffers.
+proc is_repeater {master} {
+    return [regexp {^(BUF|INV|CKINV|HB)} $master]
+}
+
 # Loads of a net, seen through the buffers and inverters that repair adds.
 proc chain_loads {net} {
     set result {}
@@ -407,7 +413,7 @@ proc chain_loads {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[is_repeater $master]} {
             foreach out [$inst getITerms] {
                 if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
                     lappend result {*}[chain_loads [$out getNet]]
@@ -428,7 +434,7 @@ proc reaches_port {net name} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[$iterm getIoType] eq "INPUT" && [is_repeater [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $name]} {
                     return 1
@@ -550,7 +556,7 @@ while {[llength $queue] > 0} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[is_repeater [[$inst getMaster] getName]]} {
             lappend queue [[$inst findITerm Y] getNet]
         } elseif {[[$iterm getMTerm] getName] eq "SE"} {
             incr enables
