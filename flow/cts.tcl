@@ -356,8 +356,16 @@ foreach clock {clk clk_reg} {
 # so that the pin comes closest to 20 ps before the registers' mean. The
 # read cycle then gains that time, and the SRAM inputs need less hold
 # padding.
+#
+# The tap net does not drive the long wire to the macro itself: a feed
+# buffer beside the tap's driver does. In run r06 the taps loaded trunk nets
+# of BUFx4 with up to five macro wires of up to 105 um, and every register
+# below those nets came up to 40 ps late (the tail of the skew). The feed
+# net drives only a buffer, so it is a trunk net held to M5 and M6, where
+# the estimate's clock wire lies, and routing moves it less than a leaf net.
 set sram_early  20.0
 set sram_cell   BUFx6f_ASAP7_75t_L
+set feed_cell   BUFx6f_ASAP7_75t_L
 lassign [sampled_latency [get_clocks clk] ss 4] mean low high
 set target [expr {max($mean - $sram_early, $high - 55.0)}]
 puts [format "SRAM clock target at ss: %.1f ps (registers %.1f to %.1f ps, mean %.1f ps)" $target $low $high $mean]
@@ -429,7 +437,16 @@ proc best_tap {taps x y delay} {
     return $best
 }
 
+# The feed buffer stands at its tap's driver; detailed placement moves it
+# to the nearest free site.
+proc place_feed {feed tap} {
+    lassign $tap net arrival x y
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
+}
+
 set master [[ord::get_db] findMaster $sram_cell]
+set feed_master [[ord::get_db] findMaster $feed_cell]
 set taps_of [dict create]
 set sram_taps {}
 set index 0
@@ -459,19 +476,25 @@ foreach entry $sram_pins {
     $iterm connect $net
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
-    set tap [best_tap $taps $buffer_x $y 30.0]
+    set feed [odb::dbInst_create [block] $feed_master sram_clock_feed_$index]
+    set feed_net [odb::dbNet_create [block] sram_feed_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
+    set tap [best_tap $taps $buffer_x $y 50.0]
     if {$tap eq ""} {
         error "no trunk under $original for [$macro getName]"
     }
-    [$buffer findITerm A] connect [lindex $tap 0]
-    lappend sram_taps [list $iterm $buffer $buffer_x $y $taps $tap]
+    place_feed $feed $tap
+    [$feed findITerm A] connect [lindex $tap 0]
+    lappend sram_taps [list $iterm $feed $buffer_x $y $taps $tap]
     incr index
 }
 
-# The first choice guesses 30 ps from tap to pin. Each pin then tries the
-# ten taps that the buffer's measured delay ranks best, and keeps the one
-# measured closest to the target, a far tap paying 0.1 ps a micron. A long
-# wire from the tap also slows the registers that the tap net drives.
+# The first choice guesses 50 ps from tap to pin. Each pin then tries the
+# ten taps that the measured delay of its two buffers ranks best, and keeps
+# the one measured closest to the target, a far tap paying 0.1 ps a micron
+# for the long wire.
 estimate_parasitics -placement
 for {set index 0} {$index < [llength $sram_taps]} {incr index} {
     lassign [lindex $sram_taps $index] iterm buffer x y taps tap
@@ -490,6 +513,7 @@ for {set index 0} {$index < [llength $sram_taps]} {incr index} {
         set candidate [lindex $pair 1]
         $input disconnect
         $input connect [lindex $candidate 0]
+        place_feed $buffer $candidate
         estimate_parasitics -placement
         set pin_arrival [rise_latency [get_clocks clk] [sta::db_to_sta_pin $iterm] ss]
         set distance [microns [expr {abs([lindex $candidate 2] - $x) + abs([lindex $candidate 3] - $y)}]]
@@ -501,10 +525,12 @@ for {set index 0} {$index < [llength $sram_taps]} {incr index} {
     }
     $input disconnect
     $input connect [lindex $best 0]
+    place_feed $buffer $best
     lset sram_taps $index 5 $best
 }
 estimate_parasitics -placement
 set_dont_touch [get_cells sram_clock_buffer_*]
+set_dont_touch [get_cells sram_clock_feed_*]
 foreach entry $sram_taps {
     lassign $entry iterm buffer x y taps tap
     set pin_arrival [rise_latency [get_clocks clk] [sta::db_to_sta_pin $iterm] ss]
