@@ -95,22 +95,25 @@ view of the scan-shift mode is written.
 ----------------------------------
 
 With ideal inputs the block's hold at a few ``clk`` inputs is met only once
-the top's path adds delay. The worst such input is ``ray_data[116]``, whose
-pin loads 10.2 fF at SS and which reaches a register clocked 49 ps after the
-reference register of the port budgets. The slacks of the sessions that
-wrote the views of run r05 (commit ``10933d2``) are listed below.
+the top's path adds delay. The slacks of the sessions that wrote the views
+are listed below, for run r05 (commit ``10933d2``) and run r07 (commit
+``5c2bcf3``, SRAM clock feeds). In r05 the worst input was
+``ray_data[116]``, whose pin loads 10.2 fF at SS and which reaches a
+register clocked 49 ps after the reference register of the port budgets;
+the sessions of r07 reported the slacks only, not the worst end.
 
-====== ============= ============ ==================================
-Corner Setup WNS     Hold WNS     Worst hold end
-====== ============= ============ ==================================
-SS     +7.51 ps      -22.18 ps    ``u_ray_store.load_data_q[116]``
-TT     +145.19 ps    -14.24 ps
-FF     +187.54 ps    -11.45 ps
-====== ============= ============ ==================================
+====== ============= ============ ============= ============
+Corner Setup, r05    Hold, r05    Setup, r07    Hold, r07
+====== ============= ============ ============= ============
+SS     +7.51 ps      -22.18 ps    +2.87 ps      -10.27 ps
+TT     +145.19 ps    -14.24 ps    +134.33 ps    -8.74 ps
+FF     +187.54 ps    -11.45 ps    +179.91 ps    -4.45 ps
+====== ============= ============ ============= ============
 
-With the constraints' driver in place the same input holds by +22.1 ps at
-SS. The views give the hold constraint of each input against the block's
-clock pin, so the top's own timing checks it.
+With the constraints' driver in place the worst input of r05 held by
++22.1 ps at SS, and the sign-off run of r07 found every hold met at every
+corner (+4.3 ps at FF). The views give the hold constraint of each input
+against the block's clock pin, so the top's own timing checks it.
 
 1.5 Checks
 ----------

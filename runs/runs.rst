@@ -30,9 +30,11 @@ r05   10933d2   routed      +7.5     0        +5.2  0        0     20,975     11
 r05   10933d2   sign-off    +10.9    0        +5.1  n/a      pass  20,788     114,963, 141,788
 r06   b3225e4   routed      +7.5     0        +5.2  0        0     20,976     114,963, 141,797
 r06   b3225e4   sign-off    +10.9    0        +5.1  n/a      pass  20,789     114,963, 141,797
+r07   5c2bcf3   routed      +2.9     0        +1.3  0        0     20,833     114,963, 140,196
+r07   5c2bcf3   sign-off    +9.1     0        +4.3  n/a      pass  20,646     114,963, 140,196
 ===== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
-Area is the synthesized standard-cell area, and for r04 to r06 the routed
+Area is the synthesized standard-cell area, and for r04 to r07 the routed
 cell area. The sign-off rows give the sign-off command's cell area, which
 leaves out fill, decap and tap cells. The macros add 14,348 um2. Cell
 counts include the 18 macros. r01 was made on a working copy of the RTL
@@ -44,7 +46,8 @@ before its first commit, so it has no commit.
 Each run that decided something has a record of its own: *Seiana-BTA run
 r02: trial synthesis and first placement*, *Seiana-BTA run r03: placement
 with the reduced ray row*, *Seiana-BTA run r04: clock tree, routing and
-GDS*, *Seiana-BTA run r05: power grid, port buffers, ECO* and *Seiana-BTA
-run r06: output port buffers, sign-off*. The sign-off command keeps the
+GDS*, *Seiana-BTA run r05: power grid, port buffers, ECO*, *Seiana-BTA run
+r06: output port buffers, sign-off* and *Seiana-BTA run r07: SRAM clock
+feeds, clock skew*. r07 starts from the placement of r06. The sign-off command keeps the
 main figures of the last recorded whole run in ``runs/signoff.csv``, which
 it writes itself.
