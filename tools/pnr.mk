@@ -19,7 +19,7 @@ PNR_NET_LAYERS_MISSES := report_net_routing -violators
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_PINS PNR_THREADS PNR_NET_LAYERS PNR_NET_LAYERS_REPORT \
        PNR_NET_LAYERS_MISSES
 
-.PHONY: floorplan place cts route gds final clock-report clock-report-listed check-bad-clock check-bad-route dfm-final check-final check-floorplan dfm check-bad equivalence-place pnr-inputs
+.PHONY: floorplan place cts route gds final clock-report clock-report-listed check-bad-clock check-bad-route reset-timing check-bad-reset dfm-final check-final check-floorplan dfm check-bad equivalence-place pnr-inputs
 
 # ============================================================================
 # Stages
@@ -131,13 +131,47 @@ dfm-final: $(PNR_DIR)/final.odb
 	set -o pipefail; DFM_DB=$(PNR_DIR)/final.odb $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 \
 	    | tee $(PNR_DIR)/dfm_count_final.log
 
-# The DFM count must fail on a routed database with one trunk rewired on M3.
+# The DFM count must fail on a routed database with one trunk rewired on M3,
+# and on one where that trunk also drives an SRAM clock pin, and must name
+# the trunk in the second.
 check-bad-route: $(PNR_DIR)/final.odb
-	set -o pipefail; $(LAYPNR) -exit flow/bad_route_input.tcl 2>&1 | tee $(PNR_DIR)/bad_route_input.log
+	set -o pipefail; BAD_TRUNK=plain $(LAYPNR) -exit flow/bad_route_input.tcl 2>&1 | tee $(PNR_DIR)/bad_route_input.log
 	@if DFM_DB=$(PNR_DIR)/bad/trunk_fault.odb $(LAYPNR) -exit scripts/dfm_count.tcl \
 	    > $(PNR_DIR)/bad/dfm_count_route.log 2>&1; then \
 	    echo "dfm_count passed a trunk routed on M3" >&2; exit 1; fi
 	@grep -E '^trunk_wire_off|DFM COUNT FAILED' $(PNR_DIR)/bad/dfm_count_route.log
+	set -o pipefail; BAD_TRUNK=mixed $(LAYPNR) -exit flow/bad_route_input.tcl 2>&1 \
+	    | tee $(PNR_DIR)/bad_route_mixed_input.log
+	@if DFM_DB=$(PNR_DIR)/bad/mixed_trunk_fault.odb $(LAYPNR) -exit scripts/dfm_count.tcl \
+	    > $(PNR_DIR)/bad/dfm_count_mixed.log 2>&1; then \
+	    echo "dfm_count passed a trunk with an SRAM clock pin routed on M3" >&2; exit 1; fi
+	@trunk=$$(sed -n 's/^trunk \(.*\) rewired on M3 .*/\1/p' $(PNR_DIR)/bad_route_mixed_input.log); \
+	test -n "$$trunk" || { echo "check-bad-route: the faulty trunk is not named" >&2; exit 1; }; \
+	grep -F "  trunk $$trunk: " $(PNR_DIR)/bad/dfm_count_mixed.log \
+	    || { echo "dfm_count did not name the trunk $$trunk" >&2; exit 1; }
+	@grep -E '^trunk nets that also drive|^trunk_wire_off|DFM COUNT FAILED' $(PNR_DIR)/bad/dfm_count_mixed.log
+
+# The port resets reach the flops only through their synchronizers, whose
+# second stages launch timed paths, one session a corner in functional mode.
+# Every corner is reported before the target fails.
+RESET_CORNERS := ss tt ff
+
+reset-timing: $(PNR_DIR)/final.odb
+	@failed=0; for corner in $(RESET_CORNERS); do \
+	    RESET_CORNER=$$corner $(LAYPNR) -exit scripts/reset_timing.tcl \
+	        > $(PNR_DIR)/reset_timing_$$corner.log 2>&1 || failed=1; \
+	    sed -n '/^reset paths/,$$p' $(PNR_DIR)/reset_timing_$$corner.log; \
+	done; test $$failed -eq 0
+
+# The reset check must fail on a routed database whose core reset
+# synchronizer is cleared asynchronously by rst_n.
+check-bad-reset: $(PNR_DIR)/final.odb
+	set -o pipefail; $(LAYPNR) -exit flow/bad_reset_input.tcl 2>&1 | tee $(PNR_DIR)/bad_reset_input.log
+	@if RESET_DB=$(PNR_DIR)/bad/reset_fault.odb RESET_CORNER=ss $(LAYPNR) -exit scripts/reset_timing.tcl \
+	    > $(PNR_DIR)/bad/reset_timing.log 2>&1; then \
+	    echo "reset_timing passed a synchronizer cleared asynchronously" >&2; exit 1; fi
+	@sed -n '/^reset paths/,$$p' $(PNR_DIR)/bad/reset_timing.log
+	@grep -F 'rst_n: 2 paths end beyond the synchronizer' $(PNR_DIR)/bad/reset_timing.log
 
 # Skew and insertion delay of each clock, one session a corner. Every
 # corner is reported before the target fails.
