@@ -43,16 +43,23 @@ R5   A write acknowledged just before a core      medium   The specification sta
 R6   ``reg_rdata`` launched on ``clk`` fails a    high     A ``clk_reg`` register loads the held read   Timing to ``reg_rdata`` in ``func`` at SS and
      2.5 ns budget on ``clk_reg`` by 2.8 ns.               data when the synchronized acknowledge       FF; the crossing listed as qualified; bench
                                                            rises and drives ``reg_rdata``.              register reads with drifting clock phases.
-S1   A finite, nearly parallel axis (d y = 2^14)  high     Each finite axis is converted at its own     Directed vector in the box vectors; bench
-     does not fit a window set by x, is tested as          exponent and the slab sums are shifted into  run ``test=arith``; the exact check of the
-     parallel, and a box hit from t = 1 is                 the window with outward rounding, so no      reference model.
-     missed.                                               finite axis is tested by the origin test.
+S1   A finite, nearly parallel axis (d y = 2^14)  high     Each finite axis is converted at its own     Directed vector ``review-window`` in the box
+     does not fit a window set by x, is tested as          exponent and the slab sums are shifted into  vectors and in bench run ``test=arith``,
+     parallel, and a box hit from t = 1 is                 the window with outward rounding, so no      which expects hit 01 and distance 0x3F70
+     missed.                                               finite axis is tested by the origin test.    from the block; the model's unit test of
+                                                                                                        the case; the exact check.
 S2   The asynchronously asserted reset reaches    high     Both edges of each port reset pass through   Bench run ``test=resets`` at the minimum
-     the synchronous resets of thousands of flops          the two-flop synchronizer, so the internal   length; reset paths timed as ordinary
-     at different times and tears a ray write.             reset is an ordinary timed path.             synchronous paths in ``func``.
+     the synchronous resets of thousands of flops          the two-flop synchronizer, so the internal   length; ``make reset-timing`` on the routed
+     at different times and tears a ray write.             reset is an ordinary timed path.             layout at SS, TT and FF: each port reaches
+                                                                                                        only its first stage, and the second stage
+                                                                                                        launches timed paths only. It fails on a
+                                                                                                        synchronizer with an asynchronous clear
+                                                                                                        (``make check-bad-reset``).
 S3   A trunk net that also drives an SRAM clock   medium   A trunk is every clock net with a clock      The DFM count after routing and the
      pin or flops escapes the M5/M6 rule and the           buffer, inverter or gate among its loads,    routing restriction use the same definition.
-     DFM count reports a false zero.                       in the routing restriction and the count.
+     DFM count reports a false zero.                       in the routing restriction and the count.    ``make check-bad-route`` moves an SRAM clock
+                                                                                                        pin onto a trunk, rewires it on M3, and
+                                                                                                        needs the count to fail and name it.
 ==== ============================================ ======== ============================================ ============================================
 
 3 Open points

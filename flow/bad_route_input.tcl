@@ -1,34 +1,88 @@
 # ----------------------------------------------------------------------------
 # bad_route_input.tcl    Routed database with one trunk off M5 and M6
 # ----------------------------------------------------------------------------
+# BAD_TRUNK selects the fault:
+#   plain  the first routed trunk that a cell drives (trunk_fault.odb);
+#   mixed  the trunk that feeds the first SRAM clock feed buffer, after the
+#          SRAM's clock pin is moved onto it from its own pin buffer, so that
+#          the trunk drives a clock buffer and a macro clock pin at once
+#          (mixed_trunk_fault.odb).
+# In both, the trunk's wire is replaced by a 5 um run on M3 from its driver,
+# so that the DFM count must find trunk wire off the rule.
 
 source [file join [file dirname [info script]] common.tcl]
 
+set fault [env_or BAD_TRUNK plain]
+if {$fault ni {plain mixed}} {
+    error "BAD_TRUNK is '$fault', not plain or mixed"
+}
+
 open_database [stage_file final odb]
 
-# The wire of the first routed trunk that a cell drives is replaced by a 5 um run on M3 from
-# its driver, so that the DFM count must find trunk wire off the rule.
-set trunk  ""
-set driver ""
-foreach net [trunk_nets] {
-    if {[$net getWire] eq "NULL" || [$net getWire] eq ""} {
-        continue
-    }
+proc cell_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {
-            set trunk  $net
-            set driver $iterm
+            return $iterm
         }
     }
-    if {$trunk ne ""} {
-        break
+    return ""
+}
+
+set trunk  ""
+set driver ""
+if {$fault eq "plain"} {
+    foreach net [trunk_nets] {
+        if {[$net getWire] eq "NULL" || [$net getWire] eq ""} {
+            continue
+        }
+        set driver [cell_driver $net]
+        if {$driver ne ""} {
+            set trunk $net
+            break
+        }
     }
+    if {$trunk eq ""} {
+        error "no routed trunk with a cell driver in the final database"
+    }
+    set output trunk_fault.odb
+} else {
+    set feed [[block] findInst sram_clock_feed_0]
+    if {$feed eq "NULL"} {
+        error "no SRAM clock feed buffer in the final database"
+    }
+    set buffer [[block] findInst sram_clock_buffer_0]
+    if {$buffer eq "NULL"} {
+        error "no SRAM clock buffer in the final database"
+    }
+    set trunk    [[$feed findITerm A] getNet]
+    set pin_net  [[$buffer findITerm Y] getNet]
+    set macro_pin ""
+    foreach iterm [$pin_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+            set macro_pin $iterm
+            break
+        }
+    }
+    if {$trunk eq "NULL" || $macro_pin eq ""} {
+        error "the first SRAM clock feed has no trunk, or its buffer no macro clock pin"
+    }
+    $macro_pin disconnect
+    $macro_pin connect $trunk
+    if {[$pin_net getWire] ne "NULL" && [$pin_net getWire] ne ""} {
+        odb::dbWire_destroy [$pin_net getWire]
+    }
+    puts "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName] moved onto trunk [$trunk getName]"
+    set driver [cell_driver $trunk]
+    if {$driver eq "" || [lsearch -exact [lmap net [trunk_nets] {$net getName}] [$trunk getName]] < 0} {
+        error "[$trunk getName] has no cell driver or is not a trunk"
+    }
+    set output mixed_trunk_fault.odb
 }
-if {$trunk eq ""} {
-    error "no routed trunk with a cell driver in the final database"
-}
+
 lassign [$driver getAvgXY] found x y
-odb::dbWire_destroy [$trunk getWire]
+if {[$trunk getWire] ne "NULL" && [$trunk getWire] ne ""} {
+    odb::dbWire_destroy [$trunk getWire]
+}
 set wire    [odb::dbWire_create $trunk]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
@@ -39,4 +93,4 @@ $encoder end
 puts "trunk [$trunk getName] rewired on M3 from [microns $x] [microns $y]"
 
 file mkdir [file join $pnr_dir bad]
-write_db [file join $pnr_dir bad trunk_fault.odb]
+write_db [file join $pnr_dir bad $output]

@@ -50,6 +50,9 @@ foreach line [split $routing_report \n] {
 }
 
 set unset_trunks 0
+set mixed_trunks 0
+set macro_trunks 0
+set off_layer_nets [dict create]
 set off_layer_um 0.0
 set off_layer_segments 0
 set routed 0
@@ -60,6 +63,28 @@ foreach net $trunks {
     if {![dict exists $set_layers $name] || [dict get $set_layers $name] ne [join $trunk_layers -]} {
         incr unset_trunks
         puts "  trunk $name has no [join $trunk_layers -] routing setting"
+    }
+    # A trunk that also drives register or macro clock pins is held to the
+    # same rule; it is counted to show that the definition covers it.
+    set sinks 0
+    set macro_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![is_clock_cell [$master getName]]} {
+            incr sinks
+            if {[$master isBlock]} {
+                incr macro_sinks
+            }
+        }
+    }
+    if {$sinks > 0} {
+        incr mixed_trunks
+    }
+    if {$macro_sinks > 0} {
+        incr macro_trunks
     }
     set wire [$net getWire]
     if {$wire eq "NULL" || $wire eq ""} {
@@ -92,6 +117,7 @@ foreach net $trunks {
         if {!$access} {
             set off_layer_um [expr {$off_layer_um + [microns [$shape getLength]]}]
             incr off_layer_segments
+            dict incr off_layer_nets $name
         }
     }
 }
@@ -100,8 +126,18 @@ if {[llength $trunks] == 0} {
 }
 puts [format "trunk nets: %d, routed %d, rule %s, %d segments off the rule outside pin access" \
     [llength $trunks] $routed [join $trunk_layers -] $off_layer_segments]
+puts [format "trunk nets that also drive register or macro clock pins: %d, of them with a macro clock pin: %d" \
+    $mixed_trunks $macro_trunks]
 if {$routed == 0} {
     puts "  no trunk is routed yet: the count covers the routing setting and any wire present"
+}
+set listed 0
+foreach name [lsort [dict keys $off_layer_nets]] {
+    if {[incr listed] > 20} {
+        puts "  and [expr {[dict size $off_layer_nets] - 20}] more trunks with wire off the rule"
+        break
+    }
+    puts "  trunk $name: [dict get $off_layer_nets $name] segments off [join $trunk_layers -]"
 }
 dict set counts trunk_unset     $unset_trunks
 dict set counts trunk_wire_off  [expr {round(ceil($off_layer_um))}]

@@ -80,8 +80,8 @@ The test command, which CI runs from a clean checkout:
 
 It runs the reference model's checks, the sign-off command on the design,
 bench, mutants and coverage, the bench at ROWS = 1 and 3, synthesis and the layout flow
-through routing and GDS at full size, the floorplan, scan, DFM, Vt, clock and
-slack checks with their faulty inputs, the scan shift and reset checks in
+through routing and GDS at full size, the floorplan, scan, DFM, Vt, clock,
+reset-timing and slack checks with their faulty inputs, the scan shift and reset checks in
 simulation, the early sign-off on the placed design, equivalence of the
 placed and routed netlists to the RTL, and the hand-off views with their
 check. A miss of the project's own clock report passes in CI only while
