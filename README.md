@@ -86,8 +86,8 @@ simulation, the early sign-off on the placed design, equivalence of the
 placed and routed netlists to the RTL, and the hand-off views with their
 check. A miss of the project's own clock report passes in CI only while
 `signoff/pending` lists it. It ends with a count of passed and
-failed steps (23 steps, about 22 minutes on 4 threads in a clean-clone
-run of commit 08f971b).
+failed steps (25 steps, about 26 minutes on 4 threads in a clean-clone
+run of commit 64a0c4b).
 
 Required tools: the sign-off command `signoff`, which alone signs the design
 off, and the synthesis, place-and-route, simulation and equivalence tools
