@@ -4,7 +4,7 @@
 `timescale 1ns / 1ps
 
 module bta #(
-    parameter ROWS           = 2,
+    parameter ROWS           = 1,
     parameter RESULT_CREDITS = 16
 ) (
     input          node_valid,
