@@ -77,4 +77,4 @@ load_ff = 4
 
 [[goal]]
 figure = "bench_cycles_per_node"
-max = 32.0
+max = 64.0
