@@ -14,11 +14,12 @@ module bta_tb;
 `ifdef BTA_ROWS
   localparam int ROWS = `BTA_ROWS;
 `else
-  localparam int ROWS = 2;
+  localparam int ROWS = 1;
 `endif
   localparam int     CREDITS       = 16;
   localparam int     NODES_HELD    = 66;
   localparam int     LATENCY       = 28;
+  localparam int     READ_SPACING  = (ROWS == 1) ? 2 : 1;
   localparam int     READ_TO_RESULT = 18;
   localparam real    RESET_MIN_NS  = 25.0;
   localparam int     REG_TIMEOUT   = 48;
@@ -662,6 +663,39 @@ module bta_tb;
     end
   end
 
+`ifdef BTA_FLOOD_NO_CREDITS
+  `define BTA_QUEUE_WATCH
+`endif
+
+`ifdef BTA_QUEUE_WATCH
+  // ==========================================================================
+  // Ray-store write queues
+  // ==========================================================================
+  // Built only on request, because the sign-off bench may not reach inside
+  // the design and the netlists have no such names. Two pushes in one cycle
+  // need two free entries.
+  localparam int QUEUE_DEPTH = 4;
+
+  int queue_peak = 0;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_queue_watch
+    always @(posedge clk) begin
+      logic [2:0] waiting;
+      logic [1:0] pushed;
+      waiting = dut.u_ray_store.g_bank[bank].count_q;
+      pushed  = {1'b0, dut.u_ray_store.g_bank[bank].push_update}
+              + {1'b0, dut.u_ray_store.g_bank[bank].push_load};
+      if (core_live && !$isunknown({waiting, pushed})) begin
+        assert (int'(waiting) + int'(pushed) <= QUEUE_DEPTH)
+          else fail($sformatf("bank %0d write queue written when full: %0d waiting, %0d pushed",
+                              bank, waiting, pushed));
+        if (int'(waiting) > queue_peak)
+          queue_peak = int'(waiting);
+      end
+    end
+  end
+`endif
+
   // ==========================================================================
   // Register port: monitor and master
   // ==========================================================================
@@ -887,6 +921,18 @@ module bta_tb;
 
   function automatic ray_style_t new_style();
     return mixed_style(rng_stim);
+  endfunction
+
+  function automatic logic [511:0] new_ladder_node();
+    return gen_ladder_node(rng_stim);
+  endfunction
+
+  function automatic logic [255:0] new_ladder_ray();
+    return gen_ladder_ray(rng_stim);
+  endfunction
+
+  function automatic logic [63:0] new_ladder_interval();
+    return gen_ladder_interval(rng_stim);
   endfunction
 
   // ==========================================================================
@@ -1149,7 +1195,62 @@ module bta_tb;
     return ray;
   endfunction
 
-  // The hand-derived results of the two review cases guard the model
+  // The x product is an exact tie of round to nearest even but for its lowest
+  // bit. Rounded correctly, it puts child 0's near plane exactly on tmax, so a
+  // product rounded to even turns the hit into a miss.
+  function automatic logic [511:0] product_tie_node();
+    logic [511:0] node;
+    node = '0;
+    node[31:0]     = 32'hBF9B_3BB9;
+    node[63:32]    = 32'hC080_0000;
+    node[95:64]    = 32'hC080_0000;
+    node[103:96]   = 8'd120;
+    node[111:104]  = 8'd127;
+    node[119:112]  = 8'd127;
+    node[127:120]  = 8'h01;
+    node[128 +: 8] = 8'd200;
+    node[152 +: 8] = 8'd240;
+    node[160 +: 8] = 8'd8;
+    node[168 +: 8] = 8'd8;
+    return node;
+  endfunction
+
+  function automatic logic [255:0] product_tie_ray();
+    logic [255:0] ray;
+    ray          = '0;
+    ray[127:96]  = 32'h3FDE_5A89;
+    ray[159:128] = 32'h7F80_0000;
+    ray[191:160] = 32'h7F80_0000;
+    ray[255:224] = 32'h3F1B_8790;
+    return ray;
+  endfunction
+
+  // Child 0 spans -4 to 4 on every axis around the origin, so the entry is
+  // Tmin, here one or two window LSBs below zero
+  function automatic logic [511:0] inside_node();
+    logic [511:0] node;
+    node = '0;
+    for (int a = 0; a < 3; a++) begin
+      node[32*a +: 32]          = 32'hC080_0000;
+      node[96 + 8*a +: 8]       = 8'd127;
+      node[128 + 24 + 8*a +: 8] = 8'd8;
+    end
+    node[127:120] = 8'h01;
+    return node;
+  endfunction
+
+  function automatic logic [255:0] inside_ray(logic [31:0] tmin);
+    logic [255:0] ray;
+    ray          = '0;
+    ray[127:96]  = 32'h3F80_0000;
+    ray[159:128] = 32'h3F80_0000;
+    ray[191:160] = 32'h3F80_0000;
+    ray[223:192] = tmin;
+    ray[255:224] = 32'h3F80_0000;
+    return ray;
+  endfunction
+
+  // The hand-derived results of the directed cases guard the model
   task automatic model_self_test();
     result_t got;
     got = box_test(review_r1_node(), review_r1_ray());
@@ -1159,6 +1260,18 @@ module bta_tb;
     got = box_test(near_parallel_node(), near_parallel_ray());
     if (got.hit !== 8'h01 || got.distance !== 16'h3F70)
       fail($sformatf("model: nearly parallel case gives %s, expected hit 01 dist 3f70",
+                     result_text(got)));
+    got = box_test(product_tie_node(), product_tie_ray());
+    if (got.hit !== 8'h01 || got.distance !== 16'h3F1B)
+      fail($sformatf("model: product tie case gives %s, expected hit 01 dist 3f1b",
+                     result_text(got)));
+    got = box_test(inside_node(), inside_ray(32'hB600_0000));
+    if (got.hit !== 8'h01 || got.distance !== 16'hB600)
+      fail($sformatf("model: tmin of -1 LSB gives %s, expected hit 01 dist b600",
+                     result_text(got)));
+    got = box_test(inside_node(), inside_ray(32'hB680_0000));
+    if (got.hit !== 8'h01 || got.distance !== 16'hB680)
+      fail($sformatf("model: tmin of -2 LSB gives %s, expected hit 01 dist b680",
                      result_text(got)));
     got = box_test(order_node(), order_ray(32'h42C8_0000));
     if (got.hit !== 8'h01)
@@ -1256,13 +1369,14 @@ module bta_tb;
     latency_tag = tag;
     wait_drain(2000);
     latency_tag = -1;
-    if (ROWS != 2)
-      return;
+
+    // One row reads a ray every other cycle, two or three rows every cycle
     for (int lane = 0; lane < 32; lane++)
-      if (latency_delay[lane] != LATENCY + lane)
-        fail($sformatf("idle latency of lane %0d is %0d cycles, expected %0d",
-                       lane, latency_delay[lane], LATENCY + lane));
-    $display("latency: lane 0 at n+%0d, lane 31 at n+%0d", latency_delay[0], latency_delay[31]);
+      if (latency_delay[lane] != LATENCY + READ_SPACING * lane)
+        fail($sformatf("idle latency of lane %0d is %0d cycles with %0d rows, expected %0d",
+                       lane, latency_delay[lane], ROWS, LATENCY + READ_SPACING * lane));
+    $display("latency: %0d rows, lane 0 at n+%0d, lane 31 at n+%0d", ROWS,
+             latency_delay[0], latency_delay[31]);
   endtask
 
   // ==========================================================================
@@ -1280,10 +1394,14 @@ module bta_tb;
       load_group(group, RAY_NORMAL);
     wait_writes_done(2000);
 
-    // Axis-parallel ray of the review and the nearly parallel finite axis
+    // Axis-parallel ray of the review, the nearly parallel finite axis, a
+    // product tie and a negative tmin of one and two window LSBs
     push_ray(4 * 32 + 0, review_r1_ray());
     push_ray(4 * 32 + 1, near_parallel_ray());
-    for (int lane = 2; lane < 32; lane++)
+    push_ray(4 * 32 + 2, product_tie_ray());
+    push_ray(4 * 32 + 3, inside_ray(32'hB600_0000));
+    push_ray(4 * 32 + 4, inside_ray(32'hB680_0000));
+    for (int lane = 5; lane < 32; lane++)
       push_ray(4 * 32 + lane, new_ray(RAY_AXIS));
     wait_writes_done(2000);
     for (int i = 0; i < 4; i++)
@@ -1292,6 +1410,11 @@ module bta_tb;
     hand_expect[tag * 32 + 0] = '{8'h01, identity_order(), 16'h3FFF};
     push_node(4, near_parallel_node(), tag);
     hand_expect[tag * 32 + 1] = '{8'h01, identity_order(), 16'h3F70};
+    push_node(4, product_tie_node(), tag);
+    hand_expect[tag * 32 + 2] = '{8'h01, identity_order(), 16'h3F1B};
+    push_node(4, inside_node(), tag);
+    hand_expect[tag * 32 + 3] = '{8'h01, identity_order(), 16'hB600};
+    hand_expect[tag * 32 + 4] = '{8'h01, identity_order(), 16'hB680};
     wait_drain(4000);
 
     if (vector_count > 0)
@@ -1691,6 +1814,119 @@ module bta_tb;
     wait_writes_done(4000);
     for (int bank = 0; bank < 4; bank++)
       fill_queue(bank);
+  endtask
+
+  // ==========================================================================
+  // Write-queue flood
+  // ==========================================================================
+  localparam int FLOOD_PAIRS = 300;
+
+  bit flood_feeding = 0;
+
+  // Keeps four nodes outstanding on the sixteen groups that the flood leaves
+  // alone
+  task automatic feed_nodes(int first_group);
+    int tag;
+    while (flood_feeding) begin
+      if (node_queue.size() + nodes.size() < 4) begin
+        if (chance(25))
+          push_node(first_group + rand_range(0, 15), new_node(NODE_NORMAL), tag);
+        else
+          push_node(first_group + rand_range(0, 15), new_ladder_node(), tag);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Loads and updates to one bank of groups first_group to first_group + 15,
+  // queued so that both ports hold valid in every cycle until the last is
+  // taken. One pair in eight names one slot on both ports.
+  task automatic flood_bank(int bank, int first_group, int pairs);
+    for (int i = 0; i < pairs; i++) begin
+      int load_slot;
+      int update_slot;
+      load_slot   = (first_group + rand_range(0, 15)) * 32 + 4 * rand_range(0, 7) + bank;
+      update_slot = (first_group + rand_range(0, 15)) * 32 + 4 * rand_range(0, 7) + bank;
+      if (chance(12))
+        update_slot = load_slot;
+      push_ray(load_slot, new_ladder_ray());
+      push_tmax(update_slot, new_ladder_interval());
+    end
+    wait_writes_done(pairs * 16);
+  endtask
+
+  task automatic test_flood();
+    logic [31:0] prior[4];
+    logic [31:0] later[4];
+    longint      start;
+    longint      writes_before;
+    longint      nodes_before;
+    longint      results_before;
+    int          pairs;
+    int          tag;
+
+    pairs = (node_count > 0) ? node_count : FLOOD_PAIRS;
+    write_gap_pct = 0;
+    credit_mode   = CREDIT_NOW;
+    for (int slot = 0; slot < 1024; slot++)
+      push_ray(slot, new_ladder_ray());
+    wait_writes_done(8000);
+    wait_idle();
+
+    // Each half of the groups flooded bank by bank while the other half is read
+    read_conflicts(prior);
+    start         = cycle;
+    writes_before = writes_accepted;
+    nodes_before  = accepted_nodes;
+`ifdef BTA_FLOOD_NO_CREDITS
+    // Bad input for the queue watch. Ready alone only overwrites the pin
+    // registers, so the room of every bank is held high as well.
+    force dut.u_ray_store.ready_q       = 1'b1;
+    force dut.u_ray_store.bank_has_room = 4'b1111;
+`endif
+    for (int half = 0; half < 2; half++) begin
+      longint half_start;
+      longint half_writes;
+      half_start    = cycle;
+      half_writes   = writes_accepted;
+      flood_feeding = 1;
+      fork
+        feed_nodes(16 * (1 - half));
+      join_none
+      for (int bank = 0; bank < 4; bank++)
+        flood_bank(bank, 16 * half, pairs);
+      flood_feeding = 0;
+      $display("flood: groups %0d to %0d took %0d writes in %0d cycles", 16 * half,
+               16 * half + 15, writes_accepted - half_writes, cycle - half_start);
+      wait_drain(20000);
+    end
+`ifdef BTA_FLOOD_NO_CREDITS
+    release dut.u_ray_store.ready_q;
+    release dut.u_ray_store.bank_has_room;
+`endif
+    read_conflicts(later);
+    $display("flood: %0d writes in %0d cycles, %0d nodes on the other groups",
+             writes_accepted - writes_before, cycle - start, accepted_nodes - nodes_before);
+    $display("flood: displaced reads per bank %0d %0d %0d %0d", later[0] - prior[0],
+             later[1] - prior[1], later[2] - prior[2], later[3] - prior[3]);
+    for (int bank = 0; bank < 4; bank++)
+      if (later[bank] == prior[bank])
+        fail($sformatf("flood: no read of bank %0d was displaced", bank));
+
+    // Every slot read back after its last write
+    results_before = result_count;
+    for (int group = 0; group < 32; group++)
+      push_node(group, new_ladder_node(), tag);
+    wait_drain(8000);
+    if (result_count - results_before != 1024)
+      fail($sformatf("flood: %0d results in the read-back, expected 1024",
+                     result_count - results_before));
+    $display("flood: %0d slots read back", result_count - results_before);
+`ifdef BTA_QUEUE_WATCH
+    $display("flood: most writes waiting in one bank queue %0d", queue_peak);
+`else
+    $display("flood: bank queues not watched in this build");
+`endif
   endtask
 
   task automatic test_registers();
@@ -2291,7 +2527,14 @@ module bta_tb;
       "workload":   test_workload();
       "random":     test_random();
       "ordering":   test_ordering();
-      "conflicts":  test_conflicts();
+      "conflicts": begin
+        test_conflicts();
+        test_flood();
+      end
+      "flood": begin
+        initial_reset();
+        test_flood();
+      end
       "registers":  test_registers();
       "credits":    test_credits();
       "resets": begin

@@ -198,6 +198,64 @@ package bta_tb_stim;
     return ray[255:192];
   endfunction
 
+  // ==========================================================================
+  // Ladder nodes and rays
+  // ==========================================================================
+  // Child i spans x from about 32i to 32i + 24, and y and z from -8 to 8. A
+  // ladder ray runs along x near the y and z axes, so the children it hits
+  // and its entry distance depend on its origin, tmin and tmax alike.
+  function automatic logic [511:0] gen_ladder_node(inout logic [63:0] state);
+    /*verilator no_inline_task*/
+    logic [511:0] node;
+    node          = '0;
+    node[63:32]   = 32'hC100_0000;
+    node[95:64]   = 32'hC100_0000;
+    node[103:96]  = 8'd127;
+    node[111:104] = 8'd127;
+    node[119:112] = 8'd127;
+    for (int i = 0; i < 8; i++) begin
+      node[120 + i]                = stim_chance(state, 90);
+      node[128 + 48*i +: 8]        = 8'(32 * i + stim_range(state, 0, 6));
+      node[128 + 48*i + 8 +: 8]    = 8'd0;
+      node[128 + 48*i + 16 +: 8]   = 8'd0;
+      node[128 + 48*i + 24 +: 8]   = 8'(32 * i + stim_range(state, 18, 24));
+      node[128 + 48*i + 32 +: 8]   = 8'd16;
+      node[128 + 48*i + 40 +: 8]   = 8'd16;
+    end
+    return node;
+  endfunction
+
+  function automatic logic [63:0] gen_ladder_interval(inout logic [63:0] state);
+    /*verilator no_inline_task*/
+    int tmin;
+    int tmax;
+    tmin = stim_chance(state, 10) ? 0 : stim_range(state, 0, 240);
+    case (rng_step(state) % 10)
+      0:       return {32'h7F80_0000, fp32_of(real'(tmin))};
+      1:       tmax = tmin - stim_range(state, 1, 16);
+      default: tmax = tmin + stim_range(state, 0, 120);
+    endcase
+    return {fp32_of(real'(tmax)), fp32_of(real'(tmin))};
+  endfunction
+
+  function automatic logic [255:0] gen_ladder_ray(inout logic [63:0] state);
+    /*verilator no_inline_task*/
+    logic [255:0] ray;
+    ray          = '0;
+    ray[31:0]    = fp32_of(-real'(stim_range(state, 0, 64)) / 4.0);
+    ray[63:32]   = fp32_of(real'(stim_range(state, -8, 8)) / 4.0);
+    ray[95:64]   = fp32_of(real'(stim_range(state, -8, 8)) / 4.0);
+    case (rng_step(state) % 4)
+      0:       ray[127:96] = 32'h3F00_0000;
+      1:       ray[127:96] = 32'h4000_0000;
+      default: ray[127:96] = 32'h3F80_0000;
+    endcase
+    ray[159:128] = stim_chance(state, 50) ? 32'h4480_0000 : 32'hC480_0000;
+    ray[191:160] = stim_chance(state, 50) ? 32'h4480_0000 : 32'hC480_0000;
+    ray[255:192] = gen_ladder_interval(state);
+    return ray;
+  endfunction
+
   function automatic ray_style_t mixed_style(inout logic [63:0] state);
     /*verilator no_inline_task*/
     case (rng_step(state) % 10)
