@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# bench.mk    Bench runs of the other ROWS sizes in the simulator
+# bench.mk    Bench runs outside the sign-off set, in the simulator
 # ----------------------------------------------------------------------------
 
 POPPY      ?= poppy
@@ -7,18 +7,23 @@ BENCH_DIR  := $(BUILD)/bench
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SRC   = $(shell sed -e 's@//.*@@' rtl/bta.f) macros/fakeram7_64x256.v macros/fakeram_256x64.v \
               $(BENCH_CELLS) tb/bta_tb_model.sv tb/bta_tb_stim.sv tb/bta_tb.sv
+BENCH_SIM   = $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps
 BENCH_ROWS_RUNS := test=workload test=arith test=ordering test=random+seed=1
 
-.PHONY: bench-rows
+.PHONY: bench-rows bench-queues bench-queues-bad
 
-# The bench built with ROWS = 1 and 3 (the sign-off runs build the default of
-# 2): each run must end with BENCH PASS, and its log is kept.
+# ============================================================================
+# Other ROWS sizes
+# ============================================================================
+
+# The sign-off runs build the default of one row, so these build two and
+# three. Each run must end with BENCH PASS, and its log is kept.
 bench-rows:
 	@mkdir -p $(BENCH_DIR)
-	@set -e; for rows in 1 3; do \
+	@set -e; for rows in 2 3; do \
 	    for run in $(BENCH_ROWS_RUNS); do \
 	        log=$(BENCH_DIR)/rows$$rows.$$run.log; \
-	        $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps -DBTA_ROWS=$$rows $(BENCH_SRC) \
+	        $(BENCH_SIM) -DBTA_ROWS=$$rows $(BENCH_SRC) \
 	            --top bta_tb $$(echo +$$run | sed 's/+seed/ +seed/') +period_ns=0.68965 > $$log 2>&1 \
 	            || { tail -20 $$log; echo "bench-rows: ROWS=$$rows $$run failed" >&2; exit 1; }; \
 	        tail -1 $$log | grep -qx 'BENCH PASS' \
@@ -26,3 +31,30 @@ bench-rows:
 	        echo "ROWS=$$rows $$run: $$(grep -h 'FIGURE' $$log | head -1) BENCH PASS"; \
 	    done; \
 	done
+
+# ============================================================================
+# Write-queue watch
+# ============================================================================
+
+# The flood run with the bank queues of the ray store watched from inside,
+# which the sign-off bench may not do.
+bench-queues:
+	@mkdir -p $(BENCH_DIR)
+	@log=$(BENCH_DIR)/queues.log; \
+	$(BENCH_SIM) -DBTA_QUEUE_WATCH $(BENCH_SRC) --top bta_tb +test=flood +period_ns=0.68965 > $$log 2>&1 \
+	    || { tail -20 $$log; echo "bench-queues: flood run failed" >&2; exit 1; }; \
+	tail -1 $$log | grep -qx 'BENCH PASS' \
+	    || { tail -20 $$log; echo "bench-queues: flood run did not pass" >&2; exit 1; }; \
+	grep -h '^flood: most writes' $$log || { echo "bench-queues: no queue figure" >&2; exit 1; }; \
+	echo "bench-queues: BENCH PASS"
+
+# The same run with the credits of the ray store overridden, which must trip
+# the queue assertion. Run by hand, not part of the regular runs.
+bench-queues-bad:
+	@mkdir -p $(BENCH_DIR)
+	@log=$(BENCH_DIR)/queues_bad.log; \
+	if $(BENCH_SIM) -DBTA_FLOOD_NO_CREDITS $(BENCH_SRC) --top bta_tb +test=flood +period_ns=0.68965 \
+	    > $$log 2>&1; then echo "bench-queues-bad: run passed with the credits overridden" >&2; exit 1; fi; \
+	grep -m 1 'written when full' $$log \
+	    || { tail -20 $$log; echo "bench-queues-bad: failed, but not on the queue assertion" >&2; exit 1; }; \
+	echo "bench-queues-bad: queue assertion failed as intended"
