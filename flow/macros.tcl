@@ -67,14 +67,13 @@ set halo        1.08
 set channel     [expr {14 * $halo + 2 * $halo}]
 set band_min    [expr {40 * $row_height}]
 
-# Fields are stacked from the north core edge down, field 3 lowest. The
+# Stacked macros stand a row apart, rounded up to whole M4 tracks. The
 # lowest read-data pin lies 0.048 um above the macro edge, beside the
 # supply pin, and the router cannot reach it against an abutting macro.
-# Stacked fields therefore stand a row apart, rounded up to whole M4
-# tracks so that the pins stay on them.
 set m4_tracks   [[[block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
 set m4_first    [microns [lindex $m4_tracks 0]]
 set m4_pitch    [microns [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]]
+set stack_gap   [expr {$m4_pitch * ceil($row_height / $m4_pitch - 1e-9)}]
 
 # The router reaches a macro pin only on a track, so each macro's lower
 # edge is put where its M4 pins fall on the M4 tracks.
@@ -102,13 +101,10 @@ proc snap_to_tracks {y master} {
     return [expr {$origin + $m4_pitch * floor(($y - $origin) / $m4_pitch + 1e-9)}]
 }
 
-set stack_top   [expr {[snap_to_tracks [expr {$core_uy - $ray_height}] $ray_master] + $ray_height}]
-set stack_gap   [expr {$m4_pitch * ceil($row_height / $m4_pitch - 1e-9)}]
-set stack_low   [expr {$stack_top - 4 * $ray_height - 3 * $stack_gap}]
-set band        [expr {$stack_low - $core_ly}]
-puts [format "column %.2f um tall, pin band below it %.2f um" [expr {$stack_top - $stack_low}] $band]
-if {$band < $band_min} {
-    error [format "pin band %.2f um is under %.2f um: four stacked macros do not fit" $band $band_min]
+proc snap_up_to_tracks {y master} {
+    global m4_pitch
+    set origin [pin_residue $master]
+    return [expr {$origin + $m4_pitch * ceil(($y - $origin) / $m4_pitch - 1e-9)}]
 }
 
 proc snap {value step origin} {
@@ -120,41 +116,117 @@ proc snap_down {value step origin} {
     return [expr {$origin + $step * floor(($value - $origin) / $step + 1e-9)}]
 }
 
-# Columns, west to east: bank 0 and 2 at the west edge, 3 and 1 at the
-# east. Pins are on the macro's west edge in R0, so the outer column of
-# each pair is mirrored (MY) to face the channel.
-set column_x [dict create]
-dict set column_x 0 $core_lx
-dict set column_x 2 [snap [expr {$core_lx + $ray_width + $channel}] $site_width $core_lx]
-dict set column_x 1 [snap_down [expr {$core_ux - $ray_width}] $site_width $core_lx]
-dict set column_x 3 [snap_down [expr {$core_ux - 2 * $ray_width - $channel}] $site_width $core_lx]
-set column_orient {0 MY 2 R0 3 MY 1 R0}
-
-# ============================================================================
-# Place
-# ============================================================================
-
 proc place_fixed {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus LOCKED
     set box [$inst getBBox]
-    puts [format "  %-6s %9.3f %9.3f  %-3s  %s" [[$inst getMaster] getName] \
+    puts [format "  %-15s %9.3f %9.3f  %-3s  %s" [[$inst getMaster] getName] \
         [microns [$box xMin]] [microns [$box yMin]] $orient [$inst getName]]
 }
 
-foreach key [lsort [dict keys $ray_macros]] {
-    lassign $key bank field
-    set inst [dict get $ray_macros $key]
-    set y [expr {$stack_top - ($field + 1) * $ray_height - $field * $stack_gap}]
-    place_fixed $inst [dict get $column_x $bank] $y [dict get $column_orient $bank]
-}
+# Macros pins are on the west edge in R0, so a column mirrored (MY) has its
+# pins on the east edge. Every pin edge faces a channel of rows.
+set top_edge    [expr {[snap_to_tracks [expr {$core_uy - $ray_height}] $ray_master] + $ray_height}]
+set pair_width  [expr {2 * $ray_width + $channel}]
+set band_top    [expr {$core_ly + $band_min}]
 
-# The queue macros stand back to back at the centre, on the band, with
-# their pins facing the two rows.
-set centre [snap [expr {($core_lx + $core_ux) / 2}] $site_width $core_lx]
-set node_y [snap_to_tracks $stack_low $node_master]
-place_fixed [lindex $node_macros 0] [expr {$centre - $node_width}] $node_y R0
-place_fixed [lindex $node_macros 1] $centre $node_y MY
+# ============================================================================
+# Arrangement
+# ============================================================================
+
+# edge:  fields 0 to 2 of banks 0 and 2 in two columns at the west edge and
+#        of banks 3 and 1 at the east edge, the four tmin/tmax macros as a
+#        2 x 2 block at the south centre and the node queue in a column
+#        beside it. Every field's read wire into the row then stays within
+#        about half the core width.
+# north: each bank as a pair of two-high columns across the north half,
+#        the node queue at the south centre.
+set arrangement [env_or MACRO_ARRANGEMENT edge]
+puts "macro arrangement: $arrangement"
+
+switch $arrangement {
+    edge {
+        set column_height [expr {3 * $ray_height + 2 * $stack_gap}]
+        if {$top_edge - $column_height - $core_ly < $band_min} {
+            error "three stacked fields leave no pin band at the edges"
+        }
+
+        # Edge columns, west to east: banks 0 and 2, then 3 and 1. The outer
+        # column of each pair is mirrored to face the channel.
+        set column_x [dict create]
+        dict set column_x 0 $core_lx
+        dict set column_x 2 [snap [expr {$core_lx + $ray_width + $channel}] $site_width $core_lx]
+        dict set column_x 1 [snap_down [expr {$core_ux - $ray_width}] $site_width $core_lx]
+        dict set column_x 3 [snap_down [expr {$core_ux - $pair_width}] $site_width $core_lx]
+        set column_orient {0 MY 2 R0 3 MY 1 R0}
+        foreach bank {0 2 3 1} {
+            for {set field 0} {$field < 3} {incr field} {
+                set y [expr {$top_edge - ($field + 1) * $ray_height - $field * $stack_gap}]
+                place_fixed [dict get $ray_macros "$bank $field"] [dict get $column_x $bank] $y \
+                    [dict get $column_orient $bank]
+            }
+        }
+
+        # Centre, west to east: the node queue column with its pins east, a
+        # channel, the tmin/tmax block and a row band to the east edge
+        # columns. The node queue stands against the pinless side of the
+        # west columns. The west column of the block holds the west banks.
+        set centre_lx   [expr {[dict get $column_x 2] + $ray_width}]
+        set centre_ux   [dict get $column_x 3]
+        set node_x      [snap [expr {$centre_lx + 2 * $halo}] $site_width $core_lx]
+        set block_x     [snap [expr {$node_x + $node_width + $channel}] $site_width $core_lx]
+        set east_x      [snap [expr {$block_x + $ray_width + $channel}] $site_width $core_lx]
+        set band        [expr {$centre_ux - $east_x - $ray_width}]
+        if {$band < $channel} {
+            error [format "centre leaves a row band of %.2f um east of the tmin/tmax block" $band]
+        }
+        puts [format "centre %.2f to %.2f um, row band east of the tmin/tmax block %.2f um" \
+            $centre_lx $centre_ux $band]
+        set low_y   [snap_up_to_tracks $band_top $ray_master]
+        place_fixed [dict get $ray_macros "2 3"] $block_x $low_y MY
+        place_fixed [dict get $ray_macros "0 3"] $block_x [expr {$low_y + $ray_height + $stack_gap}] MY
+        place_fixed [dict get $ray_macros "1 3"] $east_x $low_y R0
+        place_fixed [dict get $ray_macros "3 3"] $east_x [expr {$low_y + $ray_height + $stack_gap}] R0
+
+        set node_y [snap_up_to_tracks $band_top $node_master]
+        place_fixed [lindex $node_macros 0] $node_x $node_y MY
+        place_fixed [lindex $node_macros 1] $node_x \
+            [snap_up_to_tracks [expr {$node_y + $node_height + $stack_gap}] $node_master] MY
+    }
+    north {
+        # Bank blocks, west to east 0, 2, 3, 1: two pairs at the core edges
+        # with a channel between the pairs. In each block the west column
+        # (mirrored) holds fields 0 and 1 and the east column 2 and 3.
+        set inner_gap    [expr {2 * $halo}]
+        set block_x [dict create]
+        dict set block_x 0 $core_lx
+        dict set block_x 2 [snap [expr {$core_lx + $pair_width + $inner_gap}] $site_width $core_lx]
+        dict set block_x 1 [snap_down [expr {$core_ux - $pair_width}] $site_width $core_lx]
+        dict set block_x 3 [snap_down [expr {$core_ux - 2 * $pair_width - $inner_gap}] $site_width $core_lx]
+        set middle [expr {[dict get $block_x 3] - [dict get $block_x 2] - $pair_width}]
+        if {$middle < $channel} {
+            error [format "four bank blocks leave a middle channel of %.2f um" $middle]
+        }
+        foreach bank {0 2 3 1} {
+            set west_x [dict get $block_x $bank]
+            set east_x [snap [expr {$west_x + $ray_width + $channel}] $site_width $core_lx]
+            foreach {field x orient level} [list 0 $west_x MY 0 1 $west_x MY 1 2 $east_x R0 0 3 $east_x R0 1] {
+                set y [expr {$top_edge - ($level + 1) * $ray_height - $level * $stack_gap}]
+                place_fixed [dict get $ray_macros "$bank $field"] $x $y $orient
+            }
+        }
+
+        # The queue macros stand back to back at the south centre, on the
+        # pin band, with their pins facing west and east.
+        set centre [snap [expr {($core_lx + $core_ux) / 2}] $site_width $core_lx]
+        set node_y [snap_up_to_tracks $band_top $node_master]
+        place_fixed [lindex $node_macros 0] [expr {$centre - $node_width}] $node_y R0
+        place_fixed [lindex $node_macros 1] $centre $node_y MY
+    }
+    default {
+        error "unknown macro arrangement $arrangement (edge or north)"
+    }
+}
 
 # ============================================================================
 # Row cuts and taps

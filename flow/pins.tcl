@@ -47,7 +47,7 @@ if {[lsort $listed] ne [lsort $ports]} {
 set die        [[block] getDieArea]
 set die_width  [microns [$die dx]]
 set die_height [microns [$die dy]]
-set corner     2.0
+set corner     1.0
 set edge_pitch {south 0.24 north 0.48}
 
 proc track_x {layer_name x} {

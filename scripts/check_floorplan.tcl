@@ -29,6 +29,9 @@ set pin_spacing_um     0.24
 set signal_top         M7
 set supply_layers      {M8 M9}
 set chain_clocks       {clk 32 clk_reg 1}
+set channel_um         14.0
+set south_layers       {M5}
+set arrangement        [env_or MACRO_ARRANGEMENT edge]
 
 # ============================================================================
 # Layout
@@ -182,54 +185,133 @@ foreach inst $macros {
 result $legal "every macro fixed inside the core, no overlap"
 
 set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
-if {[dict size $ray_macros] == 16} {
-    # Pairs at the west and east edges, each with an outer and an inner
-    # column whose pins face the channel between them.
-    foreach {outer inner side} {0 2 west 1 3 east} {
-        set outer_x [centre_x [dict get $ray_macros "$outer 0"]]
-        set inner_x [centre_x [dict get $ray_macros "$inner 0"]]
-        set placed_side [expr {$outer_x < $die_centre ? "west" : "east"}]
-        set outer_first [expr {$side eq "west" ? $outer_x < $inner_x : $outer_x > $inner_x}]
-        result [expr {$placed_side eq $side && $outer_first}] \
-            "banks $outer and $inner at the $side edge, bank $outer outermost"
-        set facing 1
-        set stacked 1
-        foreach bank [list $outer $inner] {
-            set partner [expr {$bank == $outer ? $inner : $outer}]
-            set previous_y ""
-            for {set field 0} {$field < 4} {incr field} {
-                set inst [dict get $ray_macros "$bank $field"]
-                set pins [pin_side_x $inst]
-                set middle [centre_x $inst]
-                set toward [expr {[centre_x [dict get $ray_macros "$partner $field"]] > $middle}]
-                if {($toward && $pins <= $middle) || (!$toward && $pins >= $middle)} {
-                    set facing 0
-                    puts "        [$inst getName] ([$inst getOrient]) has its pins away from the channel"
-                }
-                if {abs($middle - [centre_x [dict get $ray_macros "$bank 0"]]) > 0} {
-                    set stacked 0
-                }
-                set y [[$inst getBBox] yMin]
-                if {$previous_y ne "" && $y >= $previous_y} {
-                    set stacked 0
-                }
-                set previous_y $y
-            }
+set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# Every macro's pin edge faces a channel: the strip of the channel's width
+# in front of it lies in the core and holds no other macro.
+set m4_grid  [[block] findTrackGrid [$tech findLayer M4]]
+set m4_ys    [$m4_grid getGridY]
+set m4_first [lindex $m4_ys 0]
+set m4_pitch [expr {[lindex $m4_ys 1] - $m4_first}]
+set facing 1
+set on_tracks 1
+foreach inst $macros {
+    set box [$inst getBBox]
+    set pins_east [expr {[pin_side_x $inst] > [centre_x $inst]}]
+    if {$pins_east} {
+        set strip [list [$box xMax] [expr {[$box xMax] + [dbu $channel_um]}]]
+    } else {
+        set strip [list [expr {[$box xMin] - [dbu $channel_um]}] [$box xMin]]
+    }
+    lassign $strip strip_lx strip_ux
+    set clear [expr {$strip_lx >= [$core xMin] && $strip_ux <= [$core xMax]}]
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < $strip_ux && $strip_lx < [$other_box xMax] &&
+            [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            set clear 0
         }
-        result $facing "banks $outer and $inner have their pins on the shared channel"
-        result $stacked "banks $outer and $inner stacked field 0 at the top to field 3 at the bottom"
+    }
+    if {!$clear} {
+        set facing 0
+        puts "        [$inst getName] ([$inst getOrient]) has no $channel_um um channel in front of its pins"
+    }
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin_box [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]
+        $transform apply $pin_box
+        set centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {($centre_y - $m4_first) % $m4_pitch != 0} {
+            set on_tracks 0
+            puts "        [$inst getName] pin [$mterm getName] off the M4 tracks"
+        }
+        break
     }
 }
-if {[llength $node_macros] == 2} {
-    set ordered [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $node_macros]
-    lassign $ordered west east
-    set middle [expr {([[$west getBBox] xMin] + [[$east getBBox] xMax]) / 2}]
-    set south [expr {[[$west getBBox] yMin] < [$core yMin] + [$core dy] / 2 &&
-                     [[$east getBBox] yMin] < [$core yMin] + [$core dy] / 2}]
-    result [expr {abs($middle - $die_centre) <= [dbu 5.0] && $south}] \
-        "node-queue macros at the south centre"
-    result [expr {[pin_side_x $west] < [centre_x $west] && [pin_side_x $east] > [centre_x $east]}] \
-        "node-queue pins face the rows ([$west getOrient] west, [$east getOrient] east)"
+result $facing "every macro's pins face a channel of $channel_um um or more"
+result $on_tracks "every macro's M4 pins on the M4 tracks"
+
+proc macro_box {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+if {[dict size $ray_macros] == 16 && [llength $node_macros] == 2} {
+    puts "        arrangement $arrangement"
+    switch $arrangement {
+        edge {
+            # Fields 0 to 2 in edge columns, field 0 at the top: banks 0 and
+            # 2 west with bank 0 outermost, banks 3 and 1 east with bank 1
+            # outermost.
+            foreach {outer inner side} {0 2 west 1 3 east} {
+                set columns 1
+                foreach bank [list $outer $inner] {
+                    set x ""
+                    set previous_y ""
+                    for {set field 0} {$field < 3} {incr field} {
+                        lassign [macro_box [dict get $ray_macros "$bank $field"]] lx ly
+                        if {($x ne "" && $lx != $x) || ($previous_y ne "" && $ly >= $previous_y)} {
+                            set columns 0
+                        }
+                        set x $lx
+                        set previous_y $ly
+                    }
+                }
+                set outer_x [centre_x [dict get $ray_macros "$outer 0"]]
+                set inner_x [centre_x [dict get $ray_macros "$inner 0"]]
+                set placed_side [expr {$outer_x < $die_centre ? "west" : "east"}]
+                set outer_first [expr {$side eq "west" ? $outer_x < $inner_x : $outer_x > $inner_x}]
+                result [expr {$columns && $placed_side eq $side && $outer_first}] \
+                    "banks $outer and $inner fields 0 to 2 in $side edge columns, field 0 at the top, bank $outer outermost"
+            }
+
+            # Tmin/tmax macros and the node queue between the edge columns,
+            # in the south half.
+            set west_edge [[dict get $ray_macros "2 0"] getBBox]
+            set east_edge [[dict get $ray_macros "3 0"] getBBox]
+            set centre_ok 1
+            foreach inst [concat [lmap bank {0 1 2 3} {dict get $ray_macros "$bank 3"}] $node_macros] {
+                lassign [macro_box $inst] lx ly ux uy
+                if {$lx < [$west_edge xMax] || $ux > [$east_edge xMin] || $ly > $core_middle_y} {
+                    set centre_ok 0
+                    puts "        [$inst getName] not between the edge columns in the south half"
+                }
+            }
+            result $centre_ok "tmin/tmax macros and node queue between the edge columns, south half"
+        }
+        north {
+            # Each bank's four fields in one block of two columns in the
+            # north half.
+            set blocks 1
+            foreach bank {0 1 2 3} {
+                set xs {}
+                for {set field 0} {$field < 4} {incr field} {
+                    lassign [macro_box [dict get $ray_macros "$bank $field"]] lx ly
+                    if {$ly < $core_middle_y - [dbu 2.0]} {
+                        set blocks 0
+                    }
+                    lappend xs $lx
+                }
+                if {[llength [lsort -unique $xs]] != 2} {
+                    set blocks 0
+                }
+            }
+            result $blocks "each bank in one block of two columns in the north half"
+            set south 1
+            foreach inst $node_macros {
+                if {[[$inst getBBox] yMax] > $core_middle_y} {
+                    set south 0
+                }
+            }
+            result $south "node queue in the south half"
+        }
+        default {
+            result 0 "arrangement $arrangement is known"
+        }
+    }
 }
 
 # Keep-out: rows stay clear of every macro by the halo.
@@ -367,24 +449,20 @@ foreach edge {south north} {
     }
     result [expr {$first_wrong eq "" && [llength $names] == [llength $expected]}] \
         "$edge pins west to east in the file's order ([llength $names] pins) $first_wrong"
-    set closest ""
-    foreach layer {M5 M3} {
-        set xs {}
-        foreach pin $pins {
-            if {[lindex $pin 2] eq $layer} {
-                lappend xs [lindex $pin 0]
-            }
-        }
-        for {set index 1} {$index < [llength $xs]} {incr index} {
-            set step [expr {[lindex $xs $index] - [lindex $xs [expr {$index - 1}]]}]
-            if {$closest eq "" || $step < $closest} {
-                set closest $step
-            }
-        }
+    set layers [lsort -unique [lmap pin $pins {lindex $pin 2}]]
+    set steps {}
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        lappend steps [expr {[lindex $pins $index 0] - [lindex $pins [expr {$index - 1}] 0]}]
     }
-    if {$edge eq "south" && $closest ne ""} {
-        result [expr {[microns $closest] >= 0.95 * $pin_spacing_um}] \
-            [format "south pins of one layer %.3f um apart or more" [microns $closest]]
+    set steps [lsort -integer $steps]
+    set pitch_text [format "%d pins on %s, %.3f to %.3f um apart" [llength $pins] [join $layers /] \
+        [microns [lindex $steps 0]] [microns [lindex $steps end]]]
+    if {$edge eq "south"} {
+        result [expr {$layers eq $south_layers && [llength $steps] > 0 &&
+                      [microns [lindex $steps 0]] >= 0.95 * $pin_spacing_um}] \
+            "south $pitch_text (specified: [join $south_layers /] alone, $pin_spacing_um um)"
+    } else {
+        puts "  note  north $pitch_text"
     }
 }
 set clock_pin [lindex [[[block] findBTerm clk] getBPins] 0]
