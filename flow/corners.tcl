@@ -211,3 +211,105 @@ proc slack_figures {corners} {
     report_worst_slack -min
     report_tns -min
 }
+
+# ============================================================================
+# Trunk layer repair
+# ============================================================================
+
+# The router can reach a clock buffer's input over a long M4 run when no M5
+# track lies over the pin, which breaks the trunk rule. Such a buffer is
+# moved to the far end of the run and legalized, and its nets are routed
+# again. A short jog far from any pin, as an ECO's reroute left on an SRAM
+# feed in run r09, is routed again as it stands. The allowance is the DFM
+# script's (0.5 um within 0.2 um of a pin).
+proc trunk_misses {} {
+    set misses {}
+    set shape  [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set layers [block_property dfm_trunk_layers]
+    foreach net [trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || $wire eq ""} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] in $layers} {
+                continue
+            }
+            if {[$shape getLength] <= [dbu 0.5] && [near_pin $net $shape [dbu 0.2]]} {
+                continue
+            }
+            lappend misses [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $misses
+}
+
+proc near_pin {net shape reach} {
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        if {[$shape xMin] <= [$pin xMax] + $reach && [$shape xMax] >= [$pin xMin] - $reach &&
+            [$shape yMin] <= [$pin yMax] + $reach && [$shape yMax] >= [$pin yMin] - $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc repair_trunk_layers {drc_file} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set misses [trunk_misses]
+        puts "trunk layer repair, round $round: [llength $misses] segments off the trunk layers"
+        if {[llength $misses] == 0} {
+            break
+        }
+        set rerouted {}
+        foreach miss $misses {
+            lassign $miss net x_low y_low x_high y_high
+            set centre_x [expr {($x_low + $x_high) / 2}]
+            set centre_y [expr {($y_low + $y_high) / 2}]
+            set nearest ""
+            set best ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set distance [expr {min(abs($pin_x - $x_low), abs($pin_x - $x_high)) + abs($pin_y - $centre_y)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $iterm
+                }
+            }
+            if {$nearest eq "" || $best > [dbu 1.0]} {
+                lappend rerouted $net
+                puts "  [$net getName]: routed again"
+                continue
+            }
+            set inst [$nearest getInst]
+            lassign [$nearest getAvgXY] found pin_x pin_y
+            set far_x [expr {abs($pin_x - $x_low) > abs($pin_x - $x_high) ? $x_low : $x_high}]
+            lassign [$inst getLocation] inst_x inst_y
+            $inst setLocation [expr {$inst_x + $far_x - $pin_x}] $inst_y
+            puts "  [$net getName]: [$inst getName] moved [format %.3f [microns [expr {$far_x - $pin_x}]]] um"
+            foreach iterm [$inst getITerms] {
+                set other [$iterm getNet]
+                if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+                    lappend rerouted $other
+                }
+            }
+        }
+        detailed_placement
+        check_placement
+        foreach net [lsort -unique $rerouted] {
+            if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route \
+            -output_drc        $drc_file \
+            -droute_time_limit 1200 \
+            -verbose           1
+    }
+}

@@ -30,6 +30,12 @@ slack_figures $corners
 # Repair
 # ============================================================================
 
+# The core has room (about a quarter of it free after placement), so the
+# repairs may spend more area on a ps than by default: at one row they
+# stopped 7 to 11 ps short with 2.8% of area priced at 1% of the period
+# (run r09).
+set_opt_config -area_per_period 20
+
 # Hold is repaired to 6 ps, because extraction after detailed routing took
 # 3.6 ps from the margin of 3 ps that the first routed run had.
 limit_slvt

@@ -2,7 +2,8 @@
 # clock_report.tcl    Skew and insertion delay of every clock sink
 # ----------------------------------------------------------------------------
 # Run by make clock-report, once for each corner. CLOCK_CORNER names the
-# corner (ss, tt or ff) and CLOCK_DB the database, final.odb by default.
+# corner (ss, tt or ff), CLOCK_DB the database, final.odb by default, and
+# CLOCK_SPEF a parasitics file to read in place of the router's extraction.
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
@@ -23,19 +24,17 @@ open_corners $database [list $corner] 1
 # Limits
 # ============================================================================
 
-# The specification asks for 60 ps of skew and 380 ps of insertion delay.
-# The mean is allowed 20 ps either way at ss, because the root delay is
-# chosen on placement estimates and in whole buffers of about 24 ps, and
-# extraction after routing read the clk tree 16 ps faster than the estimate
-# (364 ps against 380 ps in the first routed run).
+# The specification asks for 60 ps of skew, and a mean insertion delay
+# within 5 ps of 380 ps at ss.
 set skew_limit         60.0
 set insertion_target   380.0
-set insertion_margin   20.0
+set insertion_margin   5.0
 
 # ============================================================================
 # Parasitics
 # ============================================================================
 
+set spef_file [env_or CLOCK_SPEF ""]
 set routed 0
 foreach net [[block] getNets] {
     if {[$net getWire] ne "NULL" && [$net getWire] ne ""} {
@@ -43,7 +42,14 @@ foreach net [[block] getNets] {
         break
     }
 }
-if {$routed} {
+if {$spef_file ne ""} {
+    if {![file exists $spef_file]} {
+        puts "clock_report: no parasitics file $spef_file"
+        exit 2
+    }
+    read_spef $spef_file
+    set parasitics "read from $spef_file"
+} elseif {$routed} {
     extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
     set parasitics "extracted from the routed wires"
 } else {
@@ -65,6 +71,7 @@ foreach clock [all_clocks] {
     set name [get_name $clock]
     set values {}
     set macro_values {}
+    set register_values {}
     set macros 0
     set unread 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -82,6 +89,8 @@ foreach clock [all_clocks] {
         if {[[[ord::get_db] findMaster $master] isBlock]} {
             incr macros
             lappend macro_values $latency
+        } else {
+            lappend register_values $latency
         }
         lappend values $latency
     }
@@ -97,6 +106,12 @@ foreach clock [all_clocks] {
     set high [tcl::mathfunc::max {*}$values]
     set skew [expr {$high - $low}]
     lappend rows [list $name [llength $values] $macros $mean $low $high $skew]
+    if {$macros > 0 && [llength $register_values] > 0} {
+        lappend rows [list "  flops" [llength $register_values] 0 \
+            [expr {[tcl::mathop::+ {*}$register_values] / [llength $register_values]}] \
+            [tcl::mathfunc::min {*}$register_values] [tcl::mathfunc::max {*}$register_values] \
+            [expr {[tcl::mathfunc::max {*}$register_values] - [tcl::mathfunc::min {*}$register_values]}]]
+    }
     if {$macros > 0} {
         lappend rows [list "  macros" $macros $macros \
             [expr {[tcl::mathop::+ {*}$macro_values] / $macros}] \
