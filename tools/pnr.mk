@@ -19,7 +19,7 @@ PNR_NET_LAYERS_MISSES := report_net_routing -violators
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_PINS PNR_THREADS PNR_NET_LAYERS PNR_NET_LAYERS_REPORT \
        PNR_NET_LAYERS_MISSES
 
-.PHONY: floorplan place cts route gds final clock-report clock-report-listed check-bad-clock check-bad-route reset-timing check-bad-reset dfm-final check-final check-floorplan dfm check-bad equivalence-place pnr-inputs
+.PHONY: floorplan place cts route gds final clock-report clock-report-signoff clock-report-listed check-bad-clock check-bad-route reset-timing check-bad-reset dfm-final check-final check-floorplan arrangement-report dfm check-bad equivalence-place pnr-inputs
 
 # ============================================================================
 # Stages
@@ -51,7 +51,8 @@ $(eval $(call pnr_stage,scan_stitch,scan_stitch,global_place,))
 $(eval $(call pnr_stage,place,place_repair,scan_stitch,))
 $(eval $(call pnr_stage,cts,cts,place,flow/corners.tcl))
 $(eval $(call pnr_stage,groute,groute,cts,flow/corners.tcl))
-$(eval $(call pnr_stage,final,droute,groute,flow/corners.tcl))
+$(eval $(call pnr_stage,route,droute,groute,flow/corners.tcl))
+$(eval $(call pnr_stage,final,eco,route,flow/corners.tcl))
 
 # Outline, macros, pins and power grid.
 floorplan: $(PNR_DIR)/pdn.odb
@@ -62,7 +63,8 @@ place: $(PNR_DIR)/place.odb $(PNR_DIR)/bta_place.png
 # Clock tree, timing repair at ss and ff.
 cts: $(PNR_DIR)/cts.odb
 
-# Global and detailed route, fill and checks: final.odb, .def, .v and .spef.
+# Global and detailed route, then the ECO stage (clock trims, routed repair),
+# fill and checks: final.odb, .def, .v and .spef.
 route: $(PNR_DIR)/final.odb
 
 # Routed layout with the cells' layouts.
@@ -124,6 +126,12 @@ check-final: $(PNR_DIR)/final.odb
 	set -o pipefail; CHECK_DB=$(PNR_DIR)/final.odb CHECK_CHAINS=$(PNR_DIR)/bta.cts.chains \
 	    $(LAYPNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/check_final.log
 
+# Read cycle by bank and field, ray-load fan-out and a trial global route of
+# the placed layout, to compare macro arrangements (REPORT_DB selects another
+# database).
+arrangement-report: $(PNR_DIR)/place.odb
+	set -o pipefail; $(LAYPNR) -exit scripts/arrangement_report.tcl 2>&1 | tee $(PNR_DIR)/arrangement_report.log
+
 dfm: $(PNR_DIR)/place.odb
 	set -o pipefail; $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 | tee $(PNR_DIR)/dfm_count.log
 
@@ -182,6 +190,17 @@ clock-report: $(PNR_DIR)/final.odb
 	    CLOCK_CORNER=$$corner $(LAYPNR) -exit scripts/clock_report.tcl \
 	        > $(PNR_DIR)/clock_report_$$corner.log 2>&1 || failed=1; \
 	    sed -n '/^clock sinks/,$$p' $(PNR_DIR)/clock_report_$$corner.log; \
+	done; test $$failed -eq 0
+
+# The same report on the sign-off command's own extraction of the routed
+# layout, read from the folder of the last whole sign-off run.
+clock-report-signoff: $(PNR_DIR)/final.odb
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	    spef=$(SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	    CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef $(LAYPNR) -exit scripts/clock_report.tcl \
+	        > $(PNR_DIR)/clock_report_signoff_$$corner.log 2>&1 || failed=1; \
+	    sed -n '/^clock sinks/,$$p' $(PNR_DIR)/clock_report_signoff_$$corner.log; \
+	    grep -h '^clock_report:' $(PNR_DIR)/clock_report_signoff_$$corner.log || true; \
 	done; test $$failed -eq 0
 
 # In the flow and CI, a miss of the clock report that signoff/pending lists
