@@ -49,7 +49,7 @@ signoff-quick:
 # target fails unless the command says SIGNOFF PASS and every check passes.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_OUT    := $(BUILD)/signoff/bta
-SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report reset-timing scan-shift-final xcheck-all check-handoff
+SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report clock-report-signoff reset-timing scan-shift-final xcheck-all check-handoff
 
 signoff: final
 	@failed=""; \
@@ -99,7 +99,7 @@ xcheck-all: route
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff bench-rows place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff check-bad-handoff
+TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff check-bad-handoff
 
 test:
 	@passed=0; failed=0; names=""; \

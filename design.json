@@ -94,7 +94,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_node",
-    "claimed": 32.0
+    "claimed": 64.0
   },
   "lineage": {
     "kind": "own",
