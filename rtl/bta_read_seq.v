@@ -75,9 +75,11 @@ module bta_read_seq #(
     // Write check of the next node
     // ------------------------------------------------------------------------
 
-    // The node starts once every write accepted before it has been applied.
-    // A bank with no write outstanding never holds it back, which also
-    // covers a snapshot that the 5-bit counters have wrapped past.
+    // The node starts once every write accepted before it has been applied,
+    // that is, while its snapshot lies in the window of writes accepted and
+    // not yet applied. A bank holds at most six such writes, so a snapshot
+    // that the 5-bit counters have wrapped past can fall in the window only
+    // for a short time, and never holds the node back for good.
     wire [3:0]  bank_waits;
     wire        writes_pending = |bank_waits;
     wire [19:0] next_snapshot  = buf_snap_q[start_ptr_q];
@@ -88,9 +90,10 @@ module bta_read_seq #(
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_check
             wire [4:0] accepted = accepted_count[5 * bank +: 5];
             wire [4:0] applied  = applied_count[5 * bank +: 5];
-            wire [4:0] distance = next_snapshot[5 * bank +: 5] - applied;
+            wire [4:0] distance    = next_snapshot[5 * bank +: 5] - applied;
+            wire [4:0] outstanding = accepted - applied;
 
-            assign bank_waits[bank] = (accepted != applied) & (distance != 5'd0) & ~distance[4];
+            assign bank_waits[bank] = (distance != 5'd0) & (distance <= outstanding);
         end
     endgenerate
 
