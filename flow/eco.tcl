@@ -109,7 +109,13 @@ proc buffer_masters {names} {
 # of the tree are sized again, one at a time, while that brings the mean
 # insertion delay at ss closer to 380 ps. Every sink moves by the same
 # amount, so the skew stays as it is.
+# The target is the specification's 380 ps on the sign-off extraction,
+# which read the routed trees faster than the router's own extraction in
+# run r09 (clk 374.1 against 381.2 ps, clk_reg 378.5 against 380.5 ps). The
+# trim therefore aims the router's figure higher by that offset; the clock
+# report uses the same offsets.
 set insertion_target 380.0
+set signoff_offset   {clk 7.1 clk_reg 2.0}
 set trim_band        1.5
 set root_masters [buffer_masters {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}]
 
@@ -186,19 +192,20 @@ foreach clock_name {clk clk_reg} {
     set before [lindex [clock_figures $clock] 0]
     set base_late [mean_late $clock]
     set measure [list trial_mean $clock $scale $before $base_late]
+    set aim     [expr {$insertion_target + [dict get $signoff_offset $clock_name]}]
     for {set round 0} {$round < 3} {incr round} {
-        if {abs([{*}$measure] - $insertion_target) <= $trim_band} {
+        if {abs([{*}$measure] - $aim) <= $trim_band} {
             break
         }
-        lassign [best_swap $chain $root_masters $measure $insertion_target] error inst master
+        lassign [best_swap $chain $root_masters $measure $aim] error inst master
         if {$inst eq ""} {
             break
         }
         lappend swaps [list $inst [$inst getMaster] $master]
         $inst swapMaster $master
     }
-    puts [format "%s root: %d cells from the port, mean %.1f ps before the trim, %.1f ps expected" \
-        $clock_name [llength $chain] $before [{*}$measure]]
+    puts [format "%s root: %d cells from the port, mean %.1f ps before the trim, %.1f ps expected, aim %.1f ps" \
+        $clock_name [llength $chain] $before [{*}$measure] $aim]
 }
 
 # ============================================================================
