@@ -1929,6 +1929,146 @@ module bta_tb;
 `endif
   endtask
 
+  // ==========================================================================
+  // Node behind streaming writes
+  // ==========================================================================
+  // A node's first result may wait for the nodes ahead of it and for the
+  // writes accepted up to its own acceptance, never for a later write. Each
+  // node ahead reads 32 rays, and each read is displaced at most once. The
+  // first read of the oldest node comes by n + 15 (n + 16 above one row), and
+  // the node's own first read can be displaced once. The bound adds a margin
+  // of one node's reads on top of that worst case.
+  localparam int STARVE_CYCLES     = 4000;
+  localparam int STARVE_NODE_SPAN  = 32 * READ_SPACING + 32;
+  localparam int STARVE_WRITE_WAIT = (ROWS == 1) ? 5 : 6;
+  localparam int STARVE_MARGIN     = 64;
+
+  function automatic int starve_bound(int ahead);
+    return LATENCY + STARVE_WRITE_WAIT + 1 + STARVE_NODE_SPAN * ahead + STARVE_MARGIN;
+  endfunction
+
+  // Groups 8 to 15 take every write, so no node of the case reads a slot
+  // that changes under it
+  function automatic int starve_slot(int bank);
+    return (8 + rand_range(0, 7)) * 32 + 4 * rand_range(0, 7) + bank;
+  endfunction
+
+  task automatic starve_case(string name, int burst[4], int queued, int stream, int phase);
+    int     tags[$];
+    longint accepted[$];
+    longint first[$];
+    bit     late[$];
+    int     tag;
+    int     unseen;
+    longint nodes_before;
+    longint writes_before;
+    longint start;
+    longint finish;
+    longint stalls;
+
+    wait_idle();
+    credit_mode   = CREDIT_NOW;
+    node_gap_pct  = 0;
+    write_gap_pct = 0;
+
+    // A on group 0, B on group 1, the queued nodes on groups 2 and up
+    nodes_before = accepted_nodes;
+    for (int i = 0; i < queued + 2; i++) begin
+      push_node(i, new_node(NODE_NORMAL), tag);
+      tags.push_back(tag);
+    end
+    while (accepted_nodes < nodes_before + queued + 2)
+      @(posedge clk);
+    for (int i = 0; i < queued + 2; i++) begin
+      accepted.push_back(nodes[tags[i]].accepted);
+      first.push_back(NEVER);
+      late.push_back(0);
+    end
+    if (accepted[1] != accepted[0] + 1)
+      fail($sformatf("starve %s: B taken %0d cycles after A, not back to back", name,
+                     accepted[1] - accepted[0]));
+
+    // Loads per bank, then a load and an update every cycle
+    writes_before = writes_accepted;
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < burst[bank]; i++)
+        push_ray(starve_slot(bank), new_ray(RAY_NORMAL));
+    while (ray_queue.size() > 0)
+      @(posedge clk);
+    for (int c = 0; c < stream; c++) begin
+      push_ray(starve_slot((c + phase) % 4), new_ray(RAY_NORMAL));
+      push_tmax(starve_slot((c + phase + 2) % 4), new_interval());
+    end
+    start  = cycle;
+    finish = NEVER;
+    stalls = 0;
+    unseen = queued + 1;
+
+    // First result of B and of every queued node, polled each cycle. A node
+    // past its bound is still watched, so the log gives its real delay.
+    while (ray_queue.size() > 0 || tmax_queue.size() > 0 || unseen > 0) begin
+      @(posedge clk);
+      if (ray_valid === 1'b1 && ray_ready !== 1'b1 && ray_queue.size() > 0)
+        stalls++;
+      if (ray_queue.size() == 0 && tmax_queue.size() == 0 && finish == NEVER)
+        finish = cycle;
+      for (int i = 1; i < queued + 2; i++) begin
+        if (first[i] != NEVER)
+          continue;
+        if (nodes.exists(tags[i]) && nodes[tags[i]].first_result != NEVER) begin
+          first[i] = nodes[tags[i]].first_result;
+          unseen--;
+          if (!late[i] && first[i] - accepted[i] > starve_bound(i))
+            fail($sformatf("starve %s: node %0d of group %0d first result at n + %0d, bound %0d",
+                           name, i, i, first[i] - accepted[i], starve_bound(i)));
+          if (!late[i] && finish != NEVER)
+            fail($sformatf("starve %s: writes stopped before node %0d started", name, i));
+        end else if (!nodes.exists(tags[i])) begin
+          fail($sformatf("starve %s: node %0d finished unseen", name, i));
+          first[i] = accepted[i];
+          unseen--;
+        end else if (!late[i] && cycle > accepted[i] + starve_bound(i) + 1) begin
+          fail($sformatf("starve %s: node %0d of group %0d has no result by n + %0d %s",
+                         name, i, i, starve_bound(i), "while writes stream"));
+          late[i] = 1;
+        end
+      end
+      if (cycle - start > 4 * stream + 2000) begin
+        fail($sformatf("starve %s: %0d loads, %0d updates, %0d first results left after %0d cycles",
+                       name, ray_queue.size(), tmax_queue.size(), unseen, cycle - start));
+        ray_queue.delete();
+        tmax_queue.delete();
+        break;
+      end
+    end
+
+    wait_drain(4000);
+    for (int i = 1; i < queued + 2; i++)
+      if (first[i] == NEVER)
+        $display("starve %s: node %0d of group %0d gave no result", name, i, i);
+      else if (late[i] && finish != NEVER)
+        $display("starve %s: node %0d of group %0d first result at n + %0d, bound %0d, %0d %s",
+                 name, i, i, first[i] - accepted[i], starve_bound(i), first[i] - finish,
+                 "cycles after the last write");
+      else
+        $display("starve %s: node %0d of group %0d first result at n + %0d, bound %0d", name,
+                 i, i, first[i] - accepted[i], starve_bound(i));
+    $display("starve %s: %0d writes, %0d in the stream over %0d cycles, ready low in %0d",
+             name, writes_accepted - writes_before, 2 * stream, finish - start, stalls);
+
+    // Every written group read back after its last write
+    for (int group = 8; group < 16; group++)
+      push_node(group, new_node(NODE_NORMAL), tag);
+    wait_drain(4000);
+  endtask
+
+  task automatic test_starve();
+    starve_case("review",  '{0, 21, 10, 0}, 0, STARVE_CYCLES, 0);
+    starve_case("near",    '{0, 22, 9, 0}, 0, STARVE_CYCLES, 0);
+    starve_case("offsets", '{6, 0, 27, 13}, 0, STARVE_CYCLES + 400, 1);
+    starve_case("queued",  '{0, 21, 10, 0}, 3, STARVE_CYCLES, 0);
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     int          completed;
@@ -2529,7 +2669,15 @@ module bta_tb;
       "ordering":   test_ordering();
       "conflicts": begin
         test_conflicts();
+        test_starve();
         test_flood();
+      end
+      "starve": begin
+        initial_reset();
+        for (int group = 0; group < 16; group++)
+          load_group(group, RAY_NORMAL);
+        wait_writes_done(4000);
+        test_starve();
       end
       "flood": begin
         initial_reset();
