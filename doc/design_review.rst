@@ -11,7 +11,9 @@ Seiana-BTA ray box-test array: design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan gave three
-more cases. Each finding that held is listed below with its fix and the test
+more cases (S1 to S3). The change to one ray row and its new outline and
+floorplan was reviewed in the same way (C1 to C4), and the revised plan was
+read once more against the requirements (D cases). Each finding that held is listed below with its fix and the test
 or run that covers it. Bench runs are named by their plusargs.
 
 2 Findings
@@ -33,9 +35,10 @@ R2   A tmax update waiting behind a displaced     high     Per-bank write queues
 R3   Start-up credits returned while the core     high     The credit counter resets to the receiver's  Bench run ``test=credits``: credits pulsed
      reset is still in its synchronizer are lost           depth, and credit pulses in reset are        right after release, and a core reset while
      and the block hangs.                                  ignored.                                     the block holds every credit.
-R4   ROWS = 1 sends a ray to the single row every medium   A ray is issued only when its row is free;   ``make bench-rows``: the bench built with
-     cycle, and ROWS = 3 needs 4:1 muxes in the            ROWS = 1 reads every other cycle; ROWS = 3   ROWS = 1 (64 cycles per node) and ROWS = 3
-     one-cycle read path.                                  reads one ray a cycle through a 4:1 mux.     (32 cycles per node), one result per ray.
+R4   ROWS = 1 sends a ray to the single row every medium   A ray is issued only when its row is free;   The sign-off bench at the default of one
+     cycle, and ROWS = 3 needs 4:1 muxes in the            ROWS = 1 reads every other cycle; ROWS = 3   row (64 cycles per node); ``make
+     one-cycle read path.                                  reads one ray a cycle through a 4:1 mux.     bench-rows`` at ROWS = 2 and 3 (32 cycles
+                                                                                                        per node), one result per ray.
 R5   A write acknowledged just before a core      medium   The specification states that such an        Bench run ``test=resets``: the core reset
      reset completes during the reset with its             access completes with its write undone, and  swept over each cycle of a register write
      write undone; a read returns data being               the read-data hold register is not reset.    and a register read.
@@ -60,12 +63,55 @@ S3   A trunk net that also drives an SRAM clock   medium   A trunk is every cloc
      DFM count reports a false zero.                       in the routing restriction and the count.    ``make check-bad-route`` moves an SRAM clock
                                                                                                         pin onto a trunk, rewires it on M3, and
                                                                                                         needs the count to fail and name it.
+C1   Both write ports aim at bank 0 every cycle;  medium   None needed in the RTL. A write takes a      Bench run ``test=conflicts`` ends with a
+     ready is registered and up to three                   credit of its bank when it leaves the pin    flood: both ports at one bank every cycle,
+     transfers per port are in flight when it              registers, four credits a bank for four      bank by bank, while nodes of other groups
+     falls, so the queue overflows and writes              queue entries, and ready is computed a cycle run, then every slot read back (4,800
+     are lost.                                             ahead for the pair held next. Queue depth    writes). ``make bench-queues`` asserts that
+                                                           and ready rule are now in the                no queue is written when full (peak three
+                                                           specification.                               waiting); ``make bench-queues-bad`` trips
+                                                                                                        it with the credits overridden.
+C2   Edge columns of three leave 34.5 um below    low      Tmin/tmax as a 2 x 2 block and the node      ``make check-floorplan``: macros legal,
+     each edge block; tmin/tmax as two facing              queue as a column of two, both at the south  every pin edge on a channel of 14 um or
+     pairs plus the node queue side by side need           centre, with 17.28 um channels; the field    more, halos, M4 pins on tracks. Read-cycle
+     175 um.                                               registers sit in the row between the         slack by field at placement (run r08,
+                                                           columns.                                     worst 196.4 ps).
+C3   Bank blocks across the north put the outer   low      The arrangements were judged by read-cycle   Run r08: both arrangements placed, read
+     banks 90 um and the inner 43 um from the              slack per bank and field and by global-      cycle per bank and field, ray-load
+     row; the longest read wire is about 220 um.           route overflow, not by distance.             fan-out, global-route overflow (0 in both);
+                                                                                                        the edge columns were kept.
+C4   Tag and group are 21 bits an entry beyond    low      The specification states that tag, group     Synthesis of the one-row netlist (2,624
+     the 512 bits of the queue macros; left out            and write snapshot (41 bits an entry) are    meta flops); the floorplan check's starting
+     of the area, the outline comes out near               flops beside the queue macros, and the       utilization from that netlist, 62.12%
+     63%.                                                  outline is taken from that netlist.          (run r08).
+D1   Nodes A and B accepted back to back; 21      high     The write check holds a node only while its  New case of the bench (queued node behind
+     loads to bank 1 and 10 to bank 2, then a              snapshot lies among the writes accepted and  streaming writes, start within a bound),
+     load and an update every cycle to all                 not yet applied, at most six a bank. A       which fails on the old check. Bench runs
+     banks. The 5-bit snapshot of B wraps and B            wrapped snapshot falls in that window only   ``test=ordering`` and ``test=conflicts``
+     never starts (6,000 cycles).                          briefly. RTL commit 2169f4b.                 pass on the new one.
+D2   ROWS = 2: a displaced read makes two rows'   medium   The specification states 18 cycles at one    The bench's idle-latency assertion at every
+     results ready in one cycle, so one leaves             row while a credit is held, and 18 as a      row count; the sign-off bench at one row.
+     after 19 cycles; without credits the                  minimum at two or three rows.
+     latency has no bound.
+D3   The outline is sized from plain flops; the   medium   None. The plan defines the starting          Floorplan check: 62.12% from the netlist,
+     scan swap adds about 1,260 um2, so placement          utilization on the synthesized netlist, and  66.76% as placed with taps, scan and
+     starts near 65% rather than 62%.                      the 38% left is for padding, scan and        repairs (run r08); the layout routed with
+                                                           repair. Placement and routing had room.      no overflow (run r09).
+D4   The IR derivation leaves out the via stacks  low      The plan adds the stacks (about 5.6 mV) and  Sign-off static IR: 2.25% (15.8 mV) on the
+     at the stub crossings and uses the two-row            the one-row logic area, and states the       worst rail in run r09, under 2.5%.
+     logic area.                                           block's share of the top's budget.
+D5   The plan describes a bypassed result buffer, low      Text corrected: the buffer is always         The bench's latency assertions at every row
+     a 20-cycle hold and a queue-memory node path          written, the hold is 21 cycles with its      count.
+     that the RTL does not have.                           steps, the node path passes the queue head.
+D6   The clock trim is not checked again after    low      The clock report checks the routed database  ``make clock-report`` at SS, TT and FF on
+     the routed repair, which may move capture             after the ECO stage on the router's          the router's extraction and
+     clocks, and the tree stage aims the SRAMs             extraction, and on the sign-off command's    ``make clock-report-signoff`` in
+     55 ps before the latest flop, the ECO 50 ps.          own. The ECO's 50 ps sets the final          ``make signoff``; runs r09 and r10.
+                                                           schedule.
 ==== ============================================ ======== ============================================ ============================================
 
 3 Open points
 =============
 
-``ROWS`` = 3 reads one ray per cycle, because the result port carries one
-result per cycle and could not use a second read. Its 4:1 crossbar sits in
-the one-cycle read path, and it has no floorplan of its own. The planned
-throughput is met with ``ROWS`` = 2.
+``ROWS`` = 2 and 3 have no floorplan at the one-row outline. They are run
+in the testbench only.

@@ -1,6 +1,6 @@
-===============================================
+================================================
 Seiana-BTA ray box-test array: integration notes
-===============================================
+================================================
 
 .. ---------------------------------------------------------------------------
 .. integration.rst    Integration notes for the shader-core top
@@ -40,9 +40,9 @@ File              Content                                          Made from
 
 The fill cells are left out of ``bta.v`` because they hold no devices and
 no signal pins, and are more than three quarters of all instances. The taps
-stay. The SPEF and the netlist come from the same database. OpenSTA read the
-two files of run r05 together without an unknown net, and annotated every
-driver but 163 full-adder outputs that have no load.
+stay. The SPEF and the netlist come from the same database. When OpenSTA
+reads the two files of the one-row layout together, the number of unknown
+nets and of drivers left without parasitics is to be measured.
 
 1.2 Abstract
 ------------
@@ -53,8 +53,9 @@ that the block uses is blocked over the whole die, except the reserved tracks
 of M6 and M7 (section 3). On those two layers the blockage leaves each
 reserved track open over its wire width and one minimum spacing on either
 side, which is 0.096 um for both layers. A wire of the layer's own width on a
-reserved track then keeps the minimum spacing to the block's metal. In run
-r05 the DFM count found no shape of the block on a reserved track.
+reserved track then keeps the minimum spacing to the block's metal. The DFM
+count of the block's shapes on reserved tracks in the one-row layout is to
+be measured.
 
 1.3 Timing views
 ----------------
@@ -94,25 +95,22 @@ view of the scan-shift mode is written.
 1.4 Port timing without the driver
 ----------------------------------
 
-With ideal inputs the block's hold at a few ``clk`` inputs is met only once
-the top's path adds delay. The slacks of the sessions that wrote the views
-are listed below, for run r05 (commit ``10933d2``) and run r07 (commit
-``5c2bcf3``, SRAM clock feeds). In r05 the worst input was
-``ray_data[116]``, whose pin loads 10.2 fF at SS and which reaches a
-register clocked 49 ps after the reference register of the port budgets;
-the sessions of r07 reported the slacks only, not the worst end.
+With ideal inputs the block's hold at a few ``clk`` inputs can be met only
+once the top's path adds delay. Such an input reaches a register clocked
+later than the reference register of the port budgets, as the two-row
+layouts showed. The slacks of the sessions that write the views of the
+one-row layout are listed below.
 
-====== ============= ============ ============= ============
-Corner Setup, r05    Hold, r05    Setup, r07    Hold, r07
-====== ============= ============ ============= ============
-SS     +7.51 ps      -22.18 ps    +2.87 ps      -10.27 ps
-TT     +145.19 ps    -14.24 ps    +134.33 ps    -8.74 ps
-FF     +187.54 ps    -11.45 ps    +179.91 ps    -4.45 ps
-====== ============= ============ ============= ============
+====== ================ ================
+Corner Setup            Hold
+====== ================ ================
+SS     to be measured   to be measured
+TT     to be measured   to be measured
+FF     to be measured   to be measured
+====== ================ ================
 
-With the constraints' driver in place the worst input of r05 held by
-+22.1 ps at SS, and the sign-off run of r07 found every hold met at every
-corner (+4.3 ps at FF). The views give the hold constraint of each input
+The hold slack of the worst input with the constraints' driver in place is
+to be measured as well. The views give the hold constraint of each input
 against the block's clock pin, so the top's own timing checks it.
 
 1.5 Checks
@@ -149,8 +147,20 @@ with ``MISS  bta.lef: no PIN for 1 port(s): clk``.
 
 ``clk`` and ``clk_reg`` are asynchronous, and no path between them needs
 balancing at the top. The port budgets count from the mean clock arrival at
-the block's registers, and the block's tree is built to a mean insertion delay
-of 380 ps at SS so that it balances with the other shader-core blocks.
+the block's registers. The mean insertion delay over all sinks of ``clk``,
+and that of ``clk_reg``, is within 5 ps of 380 ps at SS on the sign-off
+extraction, so that the block balances with the other shader-core blocks and
+its offset takes under a tenth of the top's skew window of 60 ps. The skew
+over all sinks of ``clk``, macros included, is at most 60 ps at every
+corner.
+
+The block has one ray row, which makes 4 ray-box tests per cycle. A
+receiver that returns each credit at once sees one result every two cycles
+at most, and 64 cycles per node of 32 rays. The default 16 credits
+(``RESULT_CREDITS``) keep that rate while each credit returns within 29
+cycles of the ``res_valid`` it answers (*Seiana-BTA ray box-test array:
+interface*, section 4.2). The latency from acceptance of a node to the
+result of its lane k is 28 + 2k cycles on an idle block.
 
 ``rst_n`` also resets the result receiver, because the block's credit counter
 restarts at the receiver's depth (``RESULT_CREDITS``). Both resets must stay

@@ -144,11 +144,12 @@ that cycle. Ready may be high while valid is low, and valid may rise without
 waiting for ready. Every transfer is accepted and never lost.
 
 The block holds up to 66 nodes that have not started: 64 in the node queue
-and 2 in the rows' node buffers, which are loaded ahead of their start.
-``node_ready`` is low when no more can be held.
-``ray_ready`` and ``tmax_ready`` are low when the write queue of the bank of
-the last accepted write is full, so a port may stall for a few cycles under
-bank conflicts.
+and 2 in the node buffers, which are loaded ahead of their start.
+``node_ready`` is low when no more can be held. ``ray_ready`` and
+``tmax_ready`` are one signal. It is low while the load and the update held
+at the pins wait for free entries in the write queue of a bank they name
+(section 5), so under bank conflicts a port may stall for a few cycles, and
+no write is ever lost.
 
 4.2 Results and credits
 -----------------------
@@ -162,13 +163,22 @@ receiver must never return more credits than it has taken.
 
 Every ray of every accepted node gives exactly one result. Results carry
 ``res_slot`` and ``res_tag`` and their order is free. On an idle block results
-leave in the order of the rays' lanes, at most one per cycle.
+leave in the order of the rays' lanes, one every other cycle at one row and
+one per cycle at two or three rows.
+
+A credit is used in the cycle before its ``res_valid``. When the receiver
+answers in the ``res_valid`` cycle, the credit is back in the counter three
+cycles after it was used. At one row the block uses a credit at most every
+other cycle, so the default 16 credits keep the full rate while the receiver
+raises ``res_credit`` within 29 cycles of the ``res_valid`` it answers. At
+two or three rows the limit is 13 cycles. *Seiana-BTA ray box-test array:
+design plan*, section 3.3, derives both.
 
 4.3 Latency and throughput
 --------------------------
 
 The latency figures below hold on an idle block (node queue empty, no node in
-progress, no write pending, all credits held) with the default ``ROWS`` of 2.
+progress, no write pending, all credits held) with the default ``ROWS`` of 1.
 
 ====================================================== =======
 Event                                                  Cycle
@@ -176,13 +186,18 @@ Event                                                  Cycle
 node accepted (``node_valid`` and ``node_ready`` high) n
 ray-state read of lane 0                               n + 10
 ``res_valid`` high for lane 0                          n + 28
-``res_valid`` high for lane k, no bank conflict        n + 28 + k
+``res_valid`` high for lane k, no bank conflict        n + 28 + 2k
 ====================================================== =======
 
-The 18 cycles from the ray-state read to ``res_valid`` are fixed by the
-pipeline and hold for every ray, whatever the traffic. With credits returned
-at once and no writes, a stream of nodes takes 32 cycles per node, with no gap
-between nodes. With ``ROWS`` = 1 a node takes 64 cycles.
+At one row the 18 cycles from the ray-state read to ``res_valid`` hold for
+every ray while the credit counter is not zero, whatever the writes do. A
+node waits only for the writes accepted in or before its own cycle; writes
+accepted later never keep it from starting. With ``ROWS`` = 2 or 3 a
+displaced read can make results of two rows ready in one cycle, and the
+later one waits in its buffer, so there the 18 cycles are a minimum. With
+credits returned at once and no writes, a stream of nodes takes 64 cycles
+per node, with no gap between nodes. With ``ROWS`` = 2 or 3 lane k gives its result in cycle
+n + 28 + k and a node takes 32 cycles.
 
 5 Ordering and conflicts
 ========================
@@ -196,6 +211,34 @@ Writes to a bank are applied in the order the ports accepted them. A write
 takes the bank ahead of a read, unless the read of that bank was displaced in
 the cycle before, so a bank applies at least one write every two cycles while
 writes wait. Each displaced read adds one to that bank's conflict counter.
+
+Each bank has a write queue of four entries and four credits, one for each
+entry. The load and the update accepted in one cycle are held at the pins as
+a pair and move on together, in the first cycle in which every bank they
+name has a free credit for each of its writes there, two when both write one
+bank. Moving takes the credits, and a credit returns two cycles after its
+write has been granted the bank. ``ray_ready`` and ``tmax_ready`` are high in
+a cycle only when the pair held in that cycle moves on, or when none is held,
+so an accepted pair always finds the pin registers free. The figures below
+follow from that rule for a write accepted in cycle a, as *Seiana-BTA ray
+box-test array: design plan*, section 5, derives them.
+
+=========================================================== =========
+Figure                                                      Value
+=========================================================== =========
+write-queue entries per bank                                4
+writes waiting in one queue, at most                        3
+writes holding live data in one queue, at most              4
+grant of the bank, no wait                                  a + 3
+grant of the bank, at most, one row                         a + 9
+grant of the bank, at most, two or three rows               a + 10
+=========================================================== =========
+
+A write is written into its bank in the cycle after its grant. When no
+earlier node holds it back, the read of lane 0 of a node accepted in cycle n
+comes in cycle n + 10 or six cycles after the grant of the last write that
+case 1 below makes it wait for, whichever is later. Writes can therefore
+delay it to n + 15 at one row and to n + 16 at two or three rows.
 
 The outcome where two requests meet on one slot or resource is given below.
 
@@ -213,9 +256,10 @@ No. Case                                           Outcome
 4   Ray load and tmax update to two slots of one   Both are applied, the update first.
     bank in one cycle
 5   Two writes to one slot in different cycles     The later accepted write stands.
-6   A write and a read meet on one bank            Section 5, first paragraph; the read is
+6   A write and a read meet on one bank            Section 5, second paragraph; the read is
                                                    displaced and retried in the next cycle.
 7   Results of two rows ready in one cycle         Both are kept; the order at the port is free.
+    (``ROWS`` = 2 or 3)
 8   Register write and a counter increment in one  CTRL takes the written value; a clear and an
     cycle                                          increment in one cycle leave zero.
 === ============================================== ==============================================
