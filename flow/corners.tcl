@@ -220,8 +220,12 @@ proc slack_figures {corners} {
 # track lies over the pin, which breaks the trunk rule. Such a buffer is
 # moved to the far end of the run and legalized, and its nets are routed
 # again. A short jog far from any pin, as an ECO's reroute left on an SRAM
-# feed in run r09, is routed again as it stands. The allowance is the DFM
-# script's (0.5 um within 0.2 um of a pin).
+# feed in run r09, is first routed again as it stands. If the jog comes
+# back, the nearest load is moved 1 um or more towards its far end. Each
+# round takes new global routes for the nets it touches. In run r10 such a
+# jog sat in the node queue's crowded pin channel, and neither a reroute on
+# the old guides nor a move to its far end took it away. The
+# allowance is the DFM script's (0.5 um within 0.2 um of a pin).
 proc trunk_misses {} {
     set misses {}
     set shape  [odb::dbShape]
@@ -258,6 +262,7 @@ proc near_pin {net shape reach} {
 }
 
 proc repair_trunk_layers {drc_file} {
+    set tried [dict create]
     for {set round 1} {$round <= 3} {incr round} {
         set misses [trunk_misses]
         puts "trunk layer repair, round $round: [llength $misses] segments off the trunk layers"
@@ -265,6 +270,7 @@ proc repair_trunk_layers {drc_file} {
             break
         }
         set rerouted {}
+        global_route -start_incremental
         foreach miss $misses {
             lassign $miss net x_low y_low x_high y_high
             set centre_x [expr {($x_low + $x_high) / 2}]
@@ -282,7 +288,8 @@ proc repair_trunk_layers {drc_file} {
                     set nearest $iterm
                 }
             }
-            if {$nearest eq "" || $best > [dbu 1.0]} {
+            if {$nearest eq "" || ($best > [dbu 1.0] && ![dict exists $tried [$net getName]])} {
+                dict set tried [$net getName] 1
                 lappend rerouted $net
                 puts "  [$net getName]: routed again"
                 continue
@@ -290,9 +297,13 @@ proc repair_trunk_layers {drc_file} {
             set inst [$nearest getInst]
             lassign [$nearest getAvgXY] found pin_x pin_y
             set far_x [expr {abs($pin_x - $x_low) > abs($pin_x - $x_high) ? $x_low : $x_high}]
+            set shift [expr {$far_x - $pin_x}]
+            if {$best > [dbu 1.0] && abs($shift) < [dbu 1.0]} {
+                set shift [expr {$shift < 0 ? -[dbu 1.0] : [dbu 1.0]}]
+            }
             lassign [$inst getLocation] inst_x inst_y
-            $inst setLocation [expr {$inst_x + $far_x - $pin_x}] $inst_y
-            puts "  [$net getName]: [$inst getName] moved [format %.3f [microns [expr {$far_x - $pin_x}]]] um"
+            $inst setLocation [expr {$inst_x + $shift}] $inst_y
+            puts "  [$net getName]: [$inst getName] moved [format %.3f [microns $shift]] um"
             foreach iterm [$inst getITerms] {
                 set other [$iterm getNet]
                 if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
@@ -307,6 +318,7 @@ proc repair_trunk_layers {drc_file} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
+        global_route -end_incremental
         detailed_route \
             -output_drc        $drc_file \
             -droute_time_limit 1200 \

@@ -163,13 +163,17 @@ proc release {cells} {
 }
 
 # The best single change of master over a set of cells: returns the error
-# it leaves, the cell and the master. The design is left as it was.
+# it leaves, the cell and the master. The design is left as it was. Only
+# masters no wider than the cell's own are tried, so that no other cell is
+# moved and no other net is routed again. In run r10 the wider ones moved
+# 44 cells, and one rerouted trunk beside the node queue's pins took an M4
+# jog that no reroute removed.
 proc best_swap {cells masters measure target} {
     set best [list [expr {abs([{*}$measure] - $target)}] "" ""]
     foreach inst $cells {
         set original [$inst getMaster]
         foreach master $masters {
-            if {$master eq $original} {
+            if {$master eq $original || [$master getWidth] > [$original getWidth]} {
                 continue
             }
             $inst swapMaster $master
