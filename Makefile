@@ -48,13 +48,14 @@ signoff-quick:
 # of the targets that the command does not measure. Every part runs, and the
 # target fails unless the command says SIGNOFF PASS and every check passes.
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
 SIGNOFF_OUT    := $(BUILD)/signoff/bta
 SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report clock-report-signoff reset-timing scan-shift-final xcheck-all check-handoff
 
 signoff: final
 	@failed=""; \
 	set -o pipefail; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed command"; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed command"; \
 	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed verdict"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "=== make $$check"; \
