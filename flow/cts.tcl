@@ -161,6 +161,9 @@ proc sweep_buffers {names} {
                 }
             }
             if {$loads == 0} {
+                # A scan output's own buffer is kept from repair, but once
+                # its port has moved to the new chain end it drives nothing.
+                $inst setDoNotTouch 0
                 odb::dbInst_destroy $inst
                 odb::dbNet_destroy $net
                 incr removed

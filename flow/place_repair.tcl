@@ -73,6 +73,34 @@ if {$port_gates == 0} {
 # constant by case analysis are left out.
 buffer_ports -inputs -outputs
 
+# Repair would take a port buffer out again where that gains time, which
+# left ray_valid driving logic directly in run r10. Each port's own buffer
+# is kept from every later repair.
+proc port_buffers {} {
+    set buffers {}
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set inst [[lindex $iterms 0] getInst]
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell ne "" && [get_property $cell is_buffer]} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+set kept_buffers [port_buffers]
+foreach inst $kept_buffers {
+    $inst setDoNotTouch 1
+}
+puts "port buffers kept from repair: [llength $kept_buffers]"
+
 # Design and setup repair
 estimate_parasitics -placement
 repair_design
