@@ -106,7 +106,7 @@ D5   The plan describes a bypassed result buffer, low      Text corrected: the b
 D6   The clock trim is not checked again after    low      The clock report checks the routed database  ``make clock-report`` at SS, TT and FF on
      the routed repair, which may move capture             after the ECO stage on the router's          the router's extraction and
      clocks, and the tree stage aims the SRAMs             extraction, and on the sign-off command's    ``make clock-report-signoff`` in
-     55 ps before the latest flop, the ECO 50 ps.          own. The ECO's 50 ps sets the final          ``make signoff``; runs r09 and r10.
+     55 ps before the latest flop, the ECO 50 ps.          own. The ECO's 50 ps sets the final          ``make signoff``; runs r09 to r11.
                                                            schedule.
 ==== ============================================ ======== ============================================ ============================================
 
