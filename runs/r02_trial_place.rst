@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Seiana-BTA run r02: trial synthesis and first placement
-=====================================================
+=======================================================
 
 .. ---------------------------------------------------------------------------
 .. r02_trial_place.rst    Record of runs r01 and r02
