@@ -9,7 +9,9 @@ Seiana-BTA ray box-test array: run records
 1 Runs
 ======
 
-Every run below was made at full size (ROWS = 2, 18 macros) at 689.6 ps.
+Every run below was made at full size (18 macros) at 689.6 ps, with the row
+count that the table gives: r01 to r07 at two rows, which missed the planned
+size, and r08 on at one row, the value in range nearest it.
 Timing is setup at SS 0.63 V 100 C in ``func``, with the 5% derates and the
 20 ps setup uncertainty of the constraints. Placement rows use parasitics
 estimated from placement, routed rows the router's own extraction at SS and
@@ -17,27 +19,39 @@ FF, and sign-off rows the sign-off command's extraction at every corner.
 Hold, overflow and router DRC are not reached before routing (n/a). The
 table lists each run.
 
-===== ========= =========== ======== ======== ===== ======== ===== ========== =====================
-Run   Commit    Stage       WNS (ps) TNS (ps) Hold  Overflow DRC   Area (um2) Cells (synth, placed)
-===== ========= =========== ======== ======== ===== ======== ===== ========== =====================
-r01   none      synthesis   -74      n/a      n/a   n/a      n/a   n/a        135,565
-r02   6e17255   placement   +19.0    0        n/a   n/a      n/a   16,981     114,094, 126,621
-r03   e8343da   placement   +15.9    0        n/a   n/a      n/a   17,076     114,963, 126,722
-r04   22af22e   routed      +2.5     0        +0.9  0        0     20,869     114,963, 141,056
-r04   22af22e   sign-off    -9.3     -9.3     met   n/a      n/a   20,869     114,963, 141,056
-r05   10933d2   placement   +14.1    0        n/a   n/a      n/a   17,076     114,963, 127,541
-r05   10933d2   routed      +7.5     0        +5.2  0        0     20,975     114,963, 141,788
-r05   10933d2   sign-off    +10.9    0        +5.1  n/a      pass  20,788     114,963, 141,788
-r06   b3225e4   routed      +7.5     0        +5.2  0        0     20,976     114,963, 141,797
-r06   b3225e4   sign-off    +10.9    0        +5.1  n/a      pass  20,789     114,963, 141,797
-r07   5c2bcf3   routed      +2.9     0        +1.3  0        0     20,833     114,963, 140,196
-r07   5c2bcf3   sign-off    +9.1     0        +4.3  n/a      pass  20,646     114,963, 140,196
-===== ========= =========== ======== ======== ===== ======== ===== ========== =====================
+===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
+Run   Rows Commit    Stage       WNS (ps) TNS (ps) Hold  Overflow DRC   Area (um2) Cells (synth, placed)
+===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
+r01   2    none      synthesis   -74      n/a      n/a   n/a      n/a   n/a        135,565
+r02   2    6e17255   placement   +19.0    0        n/a   n/a      n/a   16,981     114,094, 126,621
+r03   2    e8343da   placement   +15.9    0        n/a   n/a      n/a   17,076     114,963, 126,722
+r04   2    22af22e   routed      +2.5     0        +0.9  0        0     20,869     114,963, 141,056
+r04   2    22af22e   sign-off    -9.3     -9.3     met   n/a      n/a   20,869     114,963, 141,056
+r05   2    10933d2   placement   +14.1    0        n/a   n/a      n/a   17,076     114,963, 127,541
+r05   2    10933d2   routed      +7.5     0        +5.2  0        0     20,975     114,963, 141,788
+r05   2    10933d2   sign-off    +10.9    0        +5.1  n/a      pass  20,788     114,963, 141,788
+r06   2    b3225e4   routed      +7.5     0        +5.2  0        0     20,976     114,963, 141,797
+r06   2    b3225e4   sign-off    +10.9    0        +5.1  n/a      pass  20,789     114,963, 141,797
+r07   2    5c2bcf3   routed      +2.9     0        +1.3  0        0     20,833     114,963, 140,196
+r07   2    5c2bcf3   sign-off    +9.1     0        +4.3  n/a      pass  20,646     114,963, 140,196
+r08   1    ed55fe5   placement   +16.6    0        n/a   0        n/a   10,679     69,250, 80,580
+r08   1    ed55fe5   placement   +17.5    0        n/a   0        n/a   10,679     69,250, 79,039
+r09   1    5c8757d   routed      +0.2     0        +9.4  0        0     13,693     69,250, 92,740
+r09   1    5c8757d   sign-off    +9.0     0        +7.7  n/a      pass  13,520     69,232, 86,806
+r10   1    bd8b7c1   routed      +20.3    0        +8.2  0        0     13,777     69,057, 92,128
+r10   1    bd8b7c1   sign-off    stopped  n/a      n/a   n/a      n/a   n/a        electrical check failed
+r11   1    ae899d0   routed      +12.9    0        +6.6  0        0     13,622     69,057, 91,605
+r11   1    ae899d0   sign-off    +18.0    0        +5.8  n/a      pass  13,449     69,039, 85,671
+===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
-Area is the synthesized standard-cell area, and for r04 to r07 the routed
-cell area. The sign-off rows give the sign-off command's cell area, which
+Area is the synthesized standard-cell area, and for r04 to r07 and r09 to
+r11 the routed cell area, fill left out. From r09 on the routed row gives the
+router's timing after the ECO stage, and the cell counts leave the macros
+out. The two r08 rows are the edge columns and the north blocks, with
+the overflow of a trial global route; their placed counts leave the macros
+out. The sign-off rows give the sign-off command's cell area, which
 leaves out fill, decap and tap cells. The macros add 14,348 um2. Cell
-counts include the 18 macros. r01 was made on a working copy of the RTL
+counts of r01 to r07 include the 18 macros. r01 was made on a working copy of the RTL
 before its first commit, so it has no commit.
 
 2 Records
@@ -47,7 +61,9 @@ Each run that decided something has a record of its own: *Seiana-BTA run
 r02: trial synthesis and first placement*, *Seiana-BTA run r03: placement
 with the reduced ray row*, *Seiana-BTA run r04: clock tree, routing and
 GDS*, *Seiana-BTA run r05: power grid, port buffers, ECO*, *Seiana-BTA run
-r06: output port buffers, sign-off* and *Seiana-BTA run r07: SRAM clock
-feeds, clock skew*. r07 starts from the placement of r06. The sign-off command keeps the
+r06: output port buffers, sign-off*, *Seiana-BTA run r07: SRAM clock feeds,
+clock skew*, *Seiana-BTA run r08: one ray row, macro arrangements* and
+*Seiana-BTA runs r09 to r11: one-row routing, ECO stage, sign-off*. r07
+starts from the placement of r06, and r09 from that of r08. The sign-off command keeps the
 main figures of the last recorded whole run in ``runs/signoff.csv``, which
 it writes itself.
