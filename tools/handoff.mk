@@ -1,19 +1,34 @@
 # ----------------------------------------------------------------------------
-# handoff.mk    Hand-off views of the routed block
+# handoff.mk    Hand-off package of the routed block
 # ----------------------------------------------------------------------------
+#
+# The package has two parts. The views are written from the routed database
+# and the committed files, and CI builds and checks them. The sign-off part
+# is copied from the whole sign-off run of the same layout (make signoff),
+# whose report must say PASS and name the routed GDS and DEF by hash: a
+# missing or stale run stops the package.
 
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_LOGS    := $(BUILD)/handoff_logs
 HANDOFF_BAD     := $(BUILD)/handoff_bad
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_FILES   := bta.gds bta.lef $(foreach corner,$(HANDOFF_CORNERS),bta_$(corner).lib) bta.v \
-                   bta.spef bta_func.sdc bta_shift.sdc bta.chains bta.pins
+HANDOFF_MODES   := func shift
+HANDOFF_DFM     := dfm/setup.tcl dfm/common.tcl dfm/dfm_count.tcl dfm/dfm_counts.log
+HANDOFF_VIEWS   := bta.gds bta.odb bta.lef bta.v bta_func.sdc bta_shift.sdc bta.chains bta.pins \
+                   $(foreach corner,$(HANDOFF_CORNERS),bta_$(corner).lib bta_port_hold_$(corner).rpt) \
+                   $(HANDOFF_DFM)
+HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(foreach check,setup hold,\
+                   signoff/timing/$(mode)/$(corner)/$(check).rpt)))
+HANDOFF_IR      := $(foreach net,VDD VSS,signoff/ir/$(net).log signoff/ir/$(net).voltage.csv)
+HANDOFF_SIGNOFF := signoff/report.json $(foreach corner,$(HANDOFF_CORNERS),bta_$(corner).spef) \
+                   $(HANDOFF_TIMING) $(HANDOFF_IR)
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/common.tcl
 
-.PHONY: handoff check-handoff check-bad-handoff
+.PHONY: handoff handoff-views check-handoff check-handoff-views check-bad-handoff check-bad-handoff-signoff
 
-# Every view of build/handoff, each remade only when its own inputs change.
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+# The whole package, and the part that needs no sign-off run.
+handoff: handoff-views $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SIGNOFF))
+handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 # The route stage writes these beside its database.
 $(PNR_DIR)/final.def $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
@@ -30,7 +45,7 @@ $(HANDOFF_DIR)/$(1): $(2) $(3)
 endef
 
 $(eval $(call handoff_copy,bta.gds,$(PNR_DIR)/final.gds,))
-$(eval $(call handoff_copy,bta.spef,$(PNR_DIR)/final.spef,))
+$(eval $(call handoff_copy,bta.odb,$(PNR_DIR)/final.odb,))
 $(eval $(call handoff_copy,bta_func.sdc,constraints/bta_func.sdc,))
 $(eval $(call handoff_copy,bta_shift.sdc,constraints/bta_shift.sdc,))
 $(eval $(call handoff_copy,bta.pins,$(PNR_PINS),))
@@ -38,6 +53,19 @@ $(eval $(call handoff_copy,bta.pins,$(PNR_PINS),))
 # The clock tree stage writes the chain order, and the route keeps it. The
 # copy waits for the route so that it matches the routed netlist.
 $(eval $(call handoff_copy,bta.chains,$(PNR_DIR)/bta.cts.chains,$(PNR_DIR)/final.odb))
+
+# The manufacturability rules: the setup script that derives them from the
+# kit, the procedures that apply them, the script that counts them, and its
+# counts on the routed database.
+$(eval $(call handoff_copy,dfm/setup.tcl,flow/setup.tcl,))
+$(eval $(call handoff_copy,dfm/common.tcl,flow/common.tcl,))
+$(eval $(call handoff_copy,dfm/dfm_count.tcl,scripts/dfm_count.tcl,))
+
+$(HANDOFF_DIR)/dfm/dfm_counts.log: $(PNR_DIR)/final.odb scripts/dfm_count.tcl flow/common.tcl
+	@mkdir -p $(@D)
+	set -o pipefail; DFM_DB=$(PNR_DIR)/final.odb $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 \
+	    | grep -v '^\[INFO\|^read \|^generated-by' > $@.part
+	mv $@.part $@
 
 # ============================================================================
 # Views written from the routed database
@@ -65,6 +93,29 @@ $(HANDOFF_DIR)/bta.v: $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS)
 $(HANDOFF_DIR)/bta_%.lib: $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS) flow/corners.tcl $(PNR_SDC)
 	$(call handoff_view,lib,$*)
 
+$(HANDOFF_DIR)/bta_port_hold_%.rpt: $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS) flow/corners.tcl $(PNR_SDC)
+	$(call handoff_view,port_hold,$*)
+
+# ============================================================================
+# Sign-off part
+# ============================================================================
+
+$(SIGNOFF_OUT)/report.json:
+	@echo "no sign-off run in $(SIGNOFF_OUT): make signoff writes it" >&2; exit 1
+
+# The report is taken only if it passed on this routed GDS and DEF.
+$(HANDOFF_DIR)/signoff/report.json: $(SIGNOFF_OUT)/report.json $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_handoff.py --run $< $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+	cp $< $@
+
+$(HANDOFF_DIR)/signoff/%: $(HANDOFF_DIR)/signoff/report.json
+	@mkdir -p $(@D)
+	cp $(SIGNOFF_OUT)/$* $@
+
+$(HANDOFF_DIR)/bta_%.spef: $(HANDOFF_DIR)/signoff/report.json
+	cp $(SIGNOFF_OUT)/parasitics/$(shell echo $* | tr a-z A-Z).spef $@
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -72,18 +123,54 @@ $(HANDOFF_DIR)/bta_%.lib: $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS) flow/corners.t
 check-handoff: handoff $(PNR_DIR)/final.def
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) $(PNR_DIR)/final.def
 
+check-handoff-views: handoff-views $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) $(PNR_DIR)/final.def
+
 # The check must fail on a hand-off whose abstract has lost its first pin
 # (clk), and on nothing else. The other files are links to the real ones.
-check-bad-handoff: handoff $(PNR_DIR)/final.def
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	@for file in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$file; done
+check-bad-handoff: handoff-views $(PNR_DIR)/final.def
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/dfm
+	@for file in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$file; done
 	@rm $(HANDOFF_BAD)/bta.lef
 	@awk '/^  PIN / && !done { skip = 1; name = $$2 } !skip { print } \
 	    skip && $$1 == "END" && $$2 == name { skip = 0; done = 1 }' \
 	    $(HANDOFF_DIR)/bta.lef > $(HANDOFF_BAD)/bta.lef
-	@if $(PYTHON) scripts/check_handoff.py $(HANDOFF_BAD) $(PNR_DIR)/final.def \
+	@if $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_BAD) $(PNR_DIR)/final.def \
 	    > $(HANDOFF_BAD)/check.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/check.log; echo "check_handoff passed an abstract without clk" >&2; exit 1; fi
 	@grep -E '^MISS|FAILED' $(HANDOFF_BAD)/check.log
 	@test "$$(grep -c '^MISS' $(HANDOFF_BAD)/check.log)" -eq 1
 	@grep -qF 'MISS  bta.lef: no PIN for 1 port(s): clk' $(HANDOFF_BAD)/check.log
+
+# The sign-off part of a package built from the case in
+# tests/cases/handoff_signoff: a run that failed, on another GDS, with a
+# violated setup path at SS, a DFM count of one, and an IR drop over the
+# specification's limit. The check must find each of them, and nothing else.
+HANDOFF_CASE := tests/cases/handoff_signoff
+check-bad-handoff-signoff: handoff-views $(PNR_DIR)/final.def
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@for file in $(HANDOFF_VIEWS); do mkdir -p $(HANDOFF_BAD)/$$(dirname $$file); \
+	    ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$file; done
+	@rm $(HANDOFF_BAD)/dfm/dfm_counts.log
+	@cp $(HANDOFF_CASE)/dfm_counts.log $(HANDOFF_BAD)/dfm/dfm_counts.log
+	@mkdir -p $(HANDOFF_BAD)/signoff
+	@cp $(HANDOFF_CASE)/report.json $(HANDOFF_BAD)/signoff/report.json
+	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_CASE)/bta.spef $(HANDOFF_BAD)/bta_$$corner.spef; done
+	@for file in $(HANDOFF_TIMING); do mkdir -p $(HANDOFF_BAD)/$$(dirname $$file); \
+	    case $$file in */func/SS/setup.rpt) source=violated.rpt ;; *) source=met.rpt ;; esac; \
+	    cp $(HANDOFF_CASE)/$$source $(HANDOFF_BAD)/$$file; done
+	@mkdir -p $(HANDOFF_BAD)/signoff/ir
+	@for net in VDD VSS; do cp $(HANDOFF_CASE)/$$net.log $(HANDOFF_BAD)/signoff/ir/$$net.log; \
+	    cp $(HANDOFF_CASE)/voltage.csv $(HANDOFF_BAD)/signoff/ir/$$net.voltage.csv; done
+	@if $(PYTHON) scripts/check_handoff.py $(HANDOFF_BAD) $(PNR_DIR)/final.def \
+	    > $(HANDOFF_BAD)/check.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/check.log; echo "check_handoff passed a failed sign-off run" >&2; exit 1; fi
+	@grep -E '^MISS|FAILED' $(HANDOFF_BAD)/check.log
+	@grep -qF 'MISS  signoff/report.json: verdict FAIL, not PASS' $(HANDOFF_BAD)/check.log
+	@grep -qF 'MISS  signoff/report.json: bta.gds is not the GDS of the run' $(HANDOFF_BAD)/check.log
+	@grep -qF 'MISS  signoff/report.json: final.def is not the DEF of the run' $(HANDOFF_BAD)/check.log
+	@grep -qF 'MISS  signoff/timing/func/SS/setup.rpt: 1 violated path(s)' $(HANDOFF_BAD)/check.log
+	@grep -qF 'MISS  dfm/dfm_counts.log: padding is 1, not 0' $(HANDOFF_BAD)/check.log
+	@grep -qF 'MISS  dfm/dfm_counts.log: the count script did not pass' $(HANDOFF_BAD)/check.log
+	@grep -qF 'MISS  signoff/ir/VDD.log: drop 3.10% over the limit of 2.5%' $(HANDOFF_BAD)/check.log
+	@test "$$(grep -c '^MISS' $(HANDOFF_BAD)/check.log)" -eq 7
