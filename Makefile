@@ -9,6 +9,12 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/bta.toml
 
+# The whole sign-off run: cores, further flags (--release, --record) and the
+# folder that the hand-off package copies its sign-off part from.
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   := $(BUILD)/signoff/bta
+
 .PHONY: all test picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
 
 all: place
@@ -47,9 +53,6 @@ signoff-quick:
 # The whole sign-off run on the routed layout, then the project's own checks
 # of the targets that the command does not measure. Every part runs, and the
 # target fails unless the command says SIGNOFF PASS and every check passes.
-SIGNOFF_JOBS   ?= 4
-SIGNOFF_FLAGS  ?=
-SIGNOFF_OUT    := $(BUILD)/signoff/bta
 SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report clock-report-signoff reset-timing scan-shift-final xcheck-all check-handoff
 
 signoff: final
@@ -100,7 +103,7 @@ xcheck-all: route
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff check-bad-handoff
+TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff-views check-bad-handoff check-bad-handoff-signoff
 
 test:
 	@passed=0; failed=0; names=""; \

@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set view     [env_or HANDOFF_VIEW ""]
 set out_file [env_or HANDOFF_OUT ""]
-if {$view ni {lef netlist lib}} {
-    error "HANDOFF_VIEW must be lef, netlist or lib, not '$view'"
+if {$view ni {lef netlist lib port_hold}} {
+    error "HANDOFF_VIEW must be lef, netlist, lib or port_hold, not '$view'"
 }
 if {$out_file eq ""} {
     error "HANDOFF_OUT names no file for the $view view"
@@ -176,9 +176,77 @@ proc sdc_without_drivers {sdc} {
     return $copy
 }
 
+# ============================================================================
+# Port hold
+# ============================================================================
+
+# Hold at each input port group with an ideal input transition (no driving
+# cell) and the constraints' minimum input delay of zero. A group whose
+# worst slack is negative needs that much delay outside the block, after the
+# clock edge at the mean arrival that the port budgets count from. Each
+# group must have at least one timed path, or the report is not written.
+set port_hold_groups {
+    node_valid node_group node_tag node_data
+    ray_valid ray_slot ray_data
+    tmax_valid tmax_slot tmax_data
+    res_credit
+    reg_req reg_write reg_addr reg_wdata
+    scan_in
+}
+
+proc write_port_hold {corner out_file} {
+    set lines {}
+    lappend lines "# Hold slack of each input port group at $corner, ideal input transition,"
+    lappend lines "# minimum input delay 0 ps; written by flow/handoff.tcl from the routed database."
+    lappend lines [format "%-12s %6s %10s %10s  %s" group ports slack_ps needs_ps worst_path]
+    set covered 0
+    foreach group $::port_hold_groups {
+        set ports [get_ports -quiet $group]
+        if {[llength $ports] == 0} {
+            error "port group $group matches no port"
+        }
+        incr covered [llength $ports]
+        set paths [find_timing_paths -path_delay min -from $ports -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            error "port group $group has no timed hold path at $corner"
+        }
+        set path [lindex $paths 0]
+        set slack [expr {[get_property $path slack]}]
+        set start [get_full_name [get_property $path startpoint]]
+        set end   [get_full_name [get_property $path endpoint]]
+        set needs [expr {$slack < 0 ? -$slack : 0.0}]
+        lappend lines [format "%-12s %6d %10.2f %10.2f  %s -> %s" $group [llength $ports] $slack $needs $start $end]
+    }
+    # Every other input is a clock, a reset (timed to its synchronizer, hold
+    # false by the constraints) or held by case analysis in this mode.
+    set others {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        set in_group 0
+        foreach group $::port_hold_groups {
+            if {$name eq $group || [string match "${group}\\\[*" $name]} {
+                set in_group 1
+            }
+        }
+        if {!$in_group} {
+            lappend others $name
+        }
+    }
+    set expected {clk clk_reg rst_n rst_reg_n scan_en test_mode}
+    if {[lsort $others] ne [lsort $expected]} {
+        error "inputs outside the port groups: [lsort $others], not $expected"
+    }
+    lappend lines "# $covered of [llength [all_inputs]] input ports in the groups; not in them: [lsort $others]"
+    set handle [open $out_file w]
+    puts $handle [join $lines \n]
+    close $handle
+    puts [join $lines \n]
+}
+
 # One corner a session: with several loaded, the fast view takes the slow
-# corner's clock-to-output and hides hold misses at the top.
-if {$view eq "lib"} {
+# corner's clock-to-output and hides hold misses at the top. The port hold
+# report is timed the same way as the view.
+if {$view in {lib port_hold}} {
     set corner [env_or HANDOFF_CORNER ""]
     if {![dict exists $corner_kit $corner]} {
         error "HANDOFF_CORNER must be one of [dict keys $corner_kit], not '$corner'"
@@ -197,7 +265,11 @@ if {$view eq "lib"} {
     read_spef $spef_copy
     file delete $spef_copy
 
-    write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $out_file
+    if {$view eq "lib"} {
+        write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design $out_file
+    } else {
+        write_port_hold $corner $out_file
+    }
 
     puts "slack at $corner on the routed parasitics, port driver left out:"
     report_worst_slack -max -digits 2

@@ -2,18 +2,50 @@
 # ----------------------------------------------------------------------------
 # check_handoff.py    Hand-off views against the routed layout
 # ----------------------------------------------------------------------------
-"""Usage: check_handoff.py HANDOFF_DIR DEF
+"""Usage: check_handoff.py [--views] HANDOFF_DIR DEF
+       check_handoff.py --run REPORT_JSON GDS DEF
 
+The first form checks a hand-off package against the routed DEF: the views,
+and unless --views is given, the part copied from the sign-off run. The
+second checks that a sign-off report passed on the given GDS and DEF.
 Prints a MISS line for each failure and exits 1 if there is any.
 """
+import hashlib
+import json
 import os
 import re
 import sys
+import tomllib
 
 DESIGN = "bta"
 CORNERS = ("ss", "tt", "ff")
-FILES = ["bta.gds", "bta.lef"] + [f"bta_{corner}.lib" for corner in CORNERS] + [
-    "bta.v", "bta.spef", "bta_func.sdc", "bta_shift.sdc", "bta.chains", "bta.pins"]
+MODES = ("func", "shift")
+DFM_FILES = ["dfm/setup.tcl", "dfm/common.tcl", "dfm/dfm_count.tcl", "dfm/dfm_counts.log"]
+VIEW_FILES = ["bta.gds", "bta.odb", "bta.lef"] + [f"bta_{corner}.lib" for corner in CORNERS] + [
+    f"bta_port_hold_{corner}.rpt" for corner in CORNERS] + [
+    "bta.v", "bta_func.sdc", "bta_shift.sdc", "bta.chains", "bta.pins"] + DFM_FILES
+TIMING_FILES = [f"signoff/timing/{mode}/{corner.upper()}/{check}.rpt"
+                for mode in MODES for corner in CORNERS for check in ("setup", "hold")]
+IR_FILES = [f"signoff/ir/{net}.{kind}" for net in ("VDD", "VSS") for kind in ("log", "voltage.csv")]
+SIGNOFF_FILES = ["signoff/report.json"] + [f"bta_{corner}.spef" for corner in CORNERS] + (
+    TIMING_FILES + IR_FILES)
+
+# Keys of the routed layout in the sign-off report's inputs.
+RUN_GDS = "build/pnr/final.gds"
+RUN_DEF = "build/pnr/final.def"
+
+# The specification's limits, from the committed limits file.
+LIMITS_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff",
+                           "bta.limits.toml")
+
+# Input port groups of the port hold report (flow/handoff.tcl).
+PORT_HOLD_GROUPS = ["node_valid", "node_group", "node_tag", "node_data", "ray_valid", "ray_slot",
+                    "ray_data", "tmax_valid", "tmax_slot", "tmax_data", "res_credit", "reg_req",
+                    "reg_write", "reg_addr", "reg_wdata", "scan_in"]
+
+# The three manufacturability counts and the two that show the rules were
+# set at all, as the DFM count script prints them.
+DFM_COUNTS = ["trunk_unset", "trunk_wire_off", "padding", "reserved_unblocked", "reserved_shapes"]
 
 # Supply of each kit corner, as its Liberty views give it.
 CORNER_VOLTAGE = {"ss": 0.63, "tt": 0.70, "ff": 0.77}
@@ -338,16 +370,201 @@ def check_liberty(path, corner, ports):
 
 
 # ============================================================================
+# Port hold reports
+# ============================================================================
+
+def check_port_hold(path, corner):
+    label = os.path.basename(path)
+    seen = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] == "group":
+                continue
+            try:
+                group, count, slack, needs = words[0], int(words[1]), float(words[2]), float(words[3])
+            except (IndexError, ValueError):
+                miss(f"{label}: line not understood: {line.strip()}")
+                continue
+            if count < 1:
+                miss(f"{label}: group {group} has no port")
+            if abs(needs - max(0.0, -slack)) > 0.005:
+                miss(f"{label}: group {group} needs {needs} ps with a slack of {slack} ps")
+            seen[group] = slack
+    absent = [group for group in PORT_HOLD_GROUPS if group not in seen]
+    if absent:
+        miss(f"{label}: no line for {len(absent)} group(s): {names(absent)}")
+    if seen:
+        worst = min(seen, key=seen.get)
+        print(f"{label}: {len(seen)} groups, worst {worst} at {seen[worst]:.2f} ps")
+
+
+# ============================================================================
+# DFM counts
+# ============================================================================
+
+def check_dfm(path):
+    label = "dfm/dfm_counts.log"
+    counts = {}
+    passed = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] in DFM_COUNTS:
+                try:
+                    counts[words[0]] = int(words[1])
+                except ValueError:
+                    miss(f"{label}: count not understood: {line.strip()}")
+            passed = passed or line.startswith("DFM COUNT PASSED")
+    for name in DFM_COUNTS:
+        if name not in counts:
+            miss(f"{label}: no count {name}")
+        elif counts[name] != 0:
+            miss(f"{label}: {name} is {counts[name]}, not 0")
+    if not passed:
+        miss(f"{label}: the count script did not pass")
+    print(f"{label}: " + ", ".join(f"{name} {value}" for name, value in counts.items()))
+
+
+# ============================================================================
+# Sign-off part
+# ============================================================================
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_run(report_path, gds_path, def_path, label="signoff/report.json"):
+    """The run passed, on this GDS and DEF. Returns the report, or None."""
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        miss(f"{label}: not read ({error})")
+        return None
+    verdict = report.get("verdict")
+    if verdict != "PASS":
+        miss(f"{label}: verdict {verdict}, not PASS")
+    if report.get("not_run"):
+        miss(f"{label}: checks not run: {names(report['not_run'])}")
+    inputs = report.get("inputs", {})
+    for key, path, kind in ((RUN_GDS, gds_path, "GDS"), (RUN_DEF, def_path, "DEF")):
+        if key not in inputs:
+            miss(f"{label}: the run names no {key}")
+        elif not os.path.isfile(path) or inputs[key] != sha256(path):
+            miss(f"{label}: {os.path.basename(path)} is not the {kind} of the run")
+    print(f"{label}: verdict {verdict}, release {report.get('release')}")
+    return report
+
+
+SLACK_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
+
+
+def check_timing_report(path, label, figure):
+    slacks = []
+    violated = 0
+    with open(path) as handle:
+        for line in handle:
+            match = SLACK_LINE.match(line)
+            if match:
+                slacks.append(float(match.group(1)))
+                violated += match.group(2) == "VIOLATED"
+    if not slacks:
+        miss(f"{label}: no path with a slack")
+        return
+    if violated:
+        miss(f"{label}: {violated} violated path(s)")
+    worst = min(slacks)
+    if figure is None:
+        miss(f"{label}: the run has no figure for it")
+    elif abs(worst - figure) > 0.0001:
+        miss(f"{label}: worst slack {worst} ns is not the run's {figure:.4f} ns")
+    print(f"{label}: {len(slacks)} paths, worst slack {worst:.4f} ns")
+
+
+IR_LINE = re.compile(r"^Percentage drop\s*:\s*(\S+)\s*%")
+
+
+def check_ir(folder, limit):
+    for net in ("VDD", "VSS"):
+        label = f"signoff/ir/{net}.log"
+        drop = None
+        with open(os.path.join(folder, label)) as handle:
+            for line in handle:
+                match = IR_LINE.match(line)
+                if match:
+                    try:
+                        drop = float(match.group(1))
+                    except ValueError:
+                        pass
+        if drop is None:
+            miss(f"{label}: no percentage drop")
+        elif drop > limit:
+            miss(f"{label}: drop {drop:.2f}% over the limit of {limit}%")
+        else:
+            print(f"{label}: drop {drop:.2f}% (limit {limit}%)")
+        voltage = f"signoff/ir/{net}.voltage.csv"
+        with open(os.path.join(folder, voltage)) as handle:
+            header = handle.readline()
+            rows = sum(1 for _ in handle)
+        if "Voltage" not in header or rows == 0:
+            miss(f"{voltage}: no voltage per instance")
+
+
+def check_signoff(folder, def_path, present):
+    report = None
+    if "signoff/report.json" in present and "bta.gds" in present:
+        report = check_run(os.path.join(folder, "signoff/report.json"),
+                           os.path.join(folder, "bta.gds"), def_path)
+    figures = report.get("figures", {}) if report else {}
+    for name in TIMING_FILES:
+        if name not in present:
+            continue
+        _, _, mode, corner, check = name.split("/")
+        figure = figures.get(f"{check.split('.')[0]}_slack_{mode}_{corner}_ns")
+        check_timing_report(os.path.join(folder, name), name, figure)
+    for corner in CORNERS:
+        name = f"bta_{corner}.spef"
+        if name in present:
+            with open(os.path.join(folder, name)) as handle:
+                head = handle.read(4096)
+            if f'*DESIGN "{DESIGN}"' not in head:
+                miss(f"{name}: no *DESIGN \"{DESIGN}\" in its header")
+    if all(name in present for name in IR_FILES):
+        with open(LIMITS_FILE, "rb") as handle:
+            limit = tomllib.load(handle)["limits"]["ir_drop_pct"]
+        check_ir(folder, limit)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--run"]:
+        if len(arguments) != 4:
+            raise SystemExit(__doc__)
+        check_run(*arguments[1:], label=arguments[1])
+        if misses:
+            print(f"SIGN-OFF RUN NOT TAKEN: {len(misses)} miss(es)")
+            return 1
+        print("SIGN-OFF RUN TAKEN")
+        return 0
+    views_only = arguments[:1] == ["--views"]
+    if views_only:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
         raise SystemExit(__doc__)
-    folder, def_path = sys.argv[1], sys.argv[2]
+    folder, def_path = arguments
+    files = VIEW_FILES + ([] if views_only else SIGNOFF_FILES)
 
     present = set()
-    for name in FILES:
+    for name in files:
         path = os.path.join(folder, name)
         if not os.path.isfile(path):
             miss(f"{name}: missing")
@@ -378,10 +595,20 @@ def main():
         if name in present and ports:
             check_liberty(os.path.join(folder, name), corner, ports)
 
+    for corner in CORNERS:
+        name = f"bta_port_hold_{corner}.rpt"
+        if name in present:
+            check_port_hold(os.path.join(folder, name), corner)
+    if "dfm/dfm_counts.log" in present:
+        check_dfm(os.path.join(folder, "dfm/dfm_counts.log"))
+    if not views_only:
+        check_signoff(folder, def_path, present)
+
+    part = "views" if views_only else "views and sign-off part"
     if misses:
-        print(f"HANDOFF CHECK FAILED: {len(misses)} miss(es) in {folder}")
+        print(f"HANDOFF CHECK FAILED: {len(misses)} miss(es) in {folder} ({part})")
         return 1
-    print(f"HANDOFF CHECK PASSED: {len(FILES)} files in {folder}")
+    print(f"HANDOFF CHECK PASSED: {len(files)} files in {folder} ({part})")
     return 0
 
 
