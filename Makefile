@@ -15,7 +15,7 @@ SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := $(BUILD)/signoff/bta
 
-.PHONY: all test picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
+.PHONY: all test check-spef check-bad-spef picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
 
 all: place
 
@@ -53,7 +53,7 @@ signoff-quick:
 # The whole sign-off run on the routed layout, then the project's own checks
 # of the targets that the command does not measure. Every part runs, and the
 # target fails unless the command says SIGNOFF PASS and every check passes.
-SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report clock-report-signoff reset-timing scan-shift-final xcheck-all check-handoff
+SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report clock-report-signoff reset-timing scan-shift-final xcheck-all check-handoff check-spef
 
 signoff: final
 	@failed=""; \
@@ -100,10 +100,32 @@ xcheck-all: route
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLISTS="$(BUILD)/synth/bta.v $(BUILD)/pnr/place.v $(BUILD)/pnr/final.v"
 
 # ============================================================================
+# Hand-off netlist and parasitics
+# ============================================================================
+
+STA ?= sta
+
+# OpenSTA reads the hand-off netlist with each corner's SPEF of the package,
+# as the top will. Every driver without parasitics must drive no load.
+check-spef: handoff
+	@set -o pipefail; for corner in ss tt ff; do \
+	    SPEF_NETLIST=$(HANDOFF_DIR)/bta.v SPEF_FILE=$(HANDOFF_DIR)/bta_$$corner.spef \
+	    SPEF_CORNER=$$(echo $$corner | tr a-z A-Z) $(STA) -no_splash -exit scripts/spef_annotation.tcl 2>&1 \
+	    | grep '^spef_annotation' | tee $(BUILD)/spef_annotation_$$corner.log || exit 1; done
+
+# The same on the case's SPEF, which annotates one net: it must fail.
+check-bad-spef: handoff-views
+	@SPEF_NETLIST=$(HANDOFF_DIR)/bta.v SPEF_FILE=tests/cases/handoff_signoff/bta.spef SPEF_CORNER=SS \
+	    $(STA) -no_splash -exit scripts/spef_annotation.tcl > $(BUILD)/spef_annotation_bad.log 2>&1; \
+	    result=$$?; grep '^spef_annotation' $(BUILD)/spef_annotation_bad.log; \
+	    if [ $$result -ne 1 ]; then echo "spef_annotation gave $$result on a SPEF of one net, not 1" >&2; exit 1; fi; \
+	    grep -q '^spef_annotation: FAILED' $(BUILD)/spef_annotation_bad.log
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff-views check-bad-handoff check-bad-handoff-signoff
+TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff-views check-bad-handoff check-bad-handoff-signoff check-bad-spef
 
 test:
 	@passed=0; failed=0; names=""; \
