@@ -6,56 +6,88 @@ Seiana-BTA ray box-test array: integration notes
 .. integration.rst    Integration notes for the shader-core top
 .. ---------------------------------------------------------------------------
 
-1 Hand-off views
-================
+``bta`` is handed over as one hard macro of 231.660 x 178.200 um with its
+signal pins on M5 and its supply pins on M9. These notes give the top what
+it needs to place, route, time and power the block. Figures name the run
+that made them (``runs/runs.rst``). Figures of the macros' paths and power
+rest on their typical-only views and are estimates.
 
-``bta`` is handed over as one hard macro. ``make handoff`` builds the views
-into ``build/handoff/`` from the routed layout (``build/pnr/final.*``), the
-committed constraints and the pin-order file. A view is made again only when
-its own inputs change. ``make check-handoff`` checks the folder against the
-routed DEF (section 1.5).
+1 Hand-off package
+==================
+
+``make handoff`` builds the package into ``build/handoff/`` from the signed-off
+layout (``build/pnr/final.*``), the committed files and the whole sign-off run
+of that layout (``make signoff``). Nothing in it is committed. A file is
+made again only when its own inputs change.
+
+The package has two parts. The views are written from the routed database,
+and CI builds and checks them (``make handoff-views``). The sign-off part is
+copied from the sign-off run's folder, and only once the run's report says
+PASS and names the routed GDS and DEF by their SHA-256: a missing run, a
+failed one or one of another layout stops ``make handoff``.
 
 1.1 Files
 ---------
 
-The folder contains the files below.
-
-================= ================================================ ===========================
-File              Content                                          Made from
-================= ================================================ ===========================
-``bta.gds``       layout with the cell layouts merged, the 18      ``final.gds``, copied
-                  macros as empty cells
-``bta.lef``       abstract, ``MACRO bta`` (section 1.2)            ``final.odb``
-``bta_ss.lib``    timing view at SS 0.63 V 100 C (section 1.3)     ``final.odb``
-``bta_tt.lib``    timing view at TT 0.70 V 25 C                    ``final.odb``
-``bta_ff.lib``    timing view at FF 0.77 V 0 C                     ``final.odb``
-``bta.v``         routed netlist without the fill cells            ``final.odb``
-``bta.spef``      parasitics extracted from the routed wires       ``final.spef``, copied
-``bta_func.sdc``  functional-mode constraints                      ``constraints/``, copied
-``bta_shift.sdc`` scan-shift constraints                           ``constraints/``, copied
-``bta.chains``    33 scan chains with clock, length and flops in   ``bta.cts.chains``, copied
-                  shift order
-``bta.pins``      edge and order of every pin                      ``flow/bta.pins``, copied
-================= ================================================ ===========================
+========================== ================================================ ============================
+File                       Content                                          Made from
+========================== ================================================ ============================
+``bta.gds``                layout with the cell layouts merged, the 18      ``final.gds``, copied
+                           macros as empty cells
+``bta.odb``                routed database                                  ``final.odb``, copied
+``bta.lef``                abstract, ``MACRO bta`` (section 1.2)            ``final.odb``
+``bta_ss.lib``             timing view at SS 0.63 V 100 C (section 1.3)     ``final.odb``
+``bta_tt.lib``             timing view at TT 0.70 V 25 C                    ``final.odb``
+``bta_ff.lib``             timing view at FF 0.77 V 0 C                     ``final.odb``
+``bta_port_hold_*.rpt``    hold at each input port group, one a corner      ``final.odb``
+                           (section 2.3)
+``bta.v``                  routed netlist without the fill cells            ``final.odb``
+``bta_func.sdc``           functional-mode constraints                      ``constraints/``, copied
+``bta_shift.sdc``          scan-shift constraints                           ``constraints/``, copied
+``bta.chains``             33 scan chains with clock, length and flops in   ``bta.cts.chains``, copied
+                           shift order
+``bta.pins``               edge and order of every signal pin               ``flow/bta.pins``, copied
+``dfm/``                   the setup script that derives the three          ``flow/``, ``scripts/``,
+                           manufacturability rules from the kit, the        and a count on
+                           procedures that apply them, the counting script  ``final.odb``
+                           and its counts on this layout (section 5)
+``bta_ss.spef`` and        parasitics of the routed wires, one file a       sign-off run,
+``_tt``, ``_ff``           corner                                           ``parasitics/``
+``signoff/report.json``    the sign-off run's verdict, figures and input    sign-off run
+                           hashes
+``signoff/timing/``        setup and hold reports with the worst paths,     sign-off run
+                           for each mode (``func``, ``shift``) and corner
+                           (``SS``, ``TT``, ``FF``)
+``signoff/ir/``            static drop of ``VDD`` and ``VSS``: summary and  sign-off run
+                           voltage at every instance pin
+========================== ================================================ ============================
 
 The fill cells are left out of ``bta.v`` because they hold no devices and
-no signal pins, and are more than three quarters of all instances. The taps
-stay. The SPEF and the netlist come from the same database. When OpenSTA
-reads the two files of the one-row layout together, the number of unknown
-nets and of drivers left without parasitics is to be measured.
+no signal pins, and are most of the instances. The taps stay. The kit has
+one set of extraction rules, so the three SPEF files hold the same
+resistances and capacitances; each is named for the corner that the sign-off
+run timed with it.
+
+``make check-spef`` reads ``bta.v`` with each SPEF in OpenSTA, as the top
+will. In the package of run r11 each corner leaves 106 drivers without
+parasitics, and each of them drives nothing: the 29 input ports
+``reg_wdata[31:3]``, which the register map does not use, and 77 spare outputs
+of adder cells. The check fails if any driver with a load lacks parasitics,
+and does so on a SPEF that annotates one net (``make check-bad-spef``).
 
 1.2 Abstract
 ------------
 
 The abstract has one pin for each of the 1,098 signal ports, on M5 at the
-south and north edges, and the supply pins ``VDD`` and ``VSS``. Every layer
-that the block uses is blocked over the whole die, except the reserved tracks
-of M6 and M7 (section 3). On those two layers the blockage leaves each
-reserved track open over its wire width and one minimum spacing on either
-side, which is 0.096 um for both layers. A wire of the layer's own width on a
-reserved track then keeps the minimum spacing to the block's metal. The DFM
-count of the block's shapes on reserved tracks in the one-row layout is to
-be measured.
+south and north edges (section 3), and the supply pins ``VDD`` and ``VSS`` on
+M9 (section 4). Every layer that the block uses is blocked over the whole
+die, except the reserved tracks of M6 and M7 (section 5). On those two layers
+the blockage leaves each reserved track open over its wire width and one
+minimum spacing on either side, which is 0.096 um for both layers. A wire of
+the layer's own width on a reserved track then keeps the minimum spacing to
+the block's metal. In the package of run r11 the abstract leaves all 696
+reserved M6 tracks and all 1,207 reserved M7 tracks open, and the DFM count
+finds no block shape on any of them.
 
 1.3 Timing views
 ----------------
@@ -63,21 +95,17 @@ be measured.
 Each view is written in a session that loads only its own corner. With
 several corners loaded, the fast view would take the slow corner's
 clock-to-output and hide hold misses at the top. The design is timed in the
-functional mode on the parasitics extracted from the routed wires with the
-kit's extraction rules. The kit has one set of rules, so the wires have the
-same resistance and capacitance at every corner.
+functional mode on the parasitics that the layout tool extracts from the
+routed wires with the kit's extraction rules, the same rules as the sign-off
+run's.
 
 The views leave out the port driver of the constraints
 (``set_driving_cell``), because the top times its own drivers into the
-block's inputs. The constraints are read from a copy without that line,
+block's inputs; a model writer that counted the driver would add its delay
+to every input arc. The constraints are read from a copy without that line,
 since ``set_drive`` does not override a driving cell once one is set. Input
 constraints are tables over the input transition, and output arcs over
-transition and load. In run r05 a TT view written with the driver, and one
-written without the driver and the port loads, were both the same as the
-delivered one, so the copy only guards against a model writer that counts
-them.
-
-The library and cell names are given below.
+transition and load.
 
 ============== ============= ========= ============================
 File           Library       Cell      Corner
@@ -87,43 +115,24 @@ File           Library       Cell      Corner
 ``bta_ff.lib`` ``bta_ff``    ``bta``   FF, 0.77 V, 0 C
 ============== ============= ========= ============================
 
-Note that the model writer leaves out path exceptions with ``-to`` or
-``-through``, which includes the bounds between ``clk`` and ``clk_reg``. A
-crossing path can then be checked tighter than the constraints allow. No
-view of the scan-shift mode is written.
+The model writer leaves out path exceptions with ``-to`` or ``-through``,
+which includes the bounds between ``clk`` and ``clk_reg``. A crossing path
+can then be checked tighter than the constraints allow. No view of the
+scan-shift mode is written: shift runs at 100 MHz, and the sign-off run
+times it on the block (section 6).
 
-1.4 Port timing without the driver
-----------------------------------
-
-With ideal inputs the block's hold at a few ``clk`` inputs can be met only
-once the top's path adds delay. Such an input reaches a register clocked
-later than the reference register of the port budgets, as the two-row
-layouts showed. The slacks of the sessions that write the views of the
-one-row layout are listed below.
-
-====== ================ ================
-Corner Setup            Hold
-====== ================ ================
-SS     to be measured   to be measured
-TT     to be measured   to be measured
-FF     to be measured   to be measured
-====== ================ ================
-
-The hold slack of the worst input with the constraints' driver in place is
-to be measured as well. The views give the hold constraint of each input
-against the block's clock pin, so the top's own timing checks it.
-
-1.5 Checks
+1.4 Checks
 ----------
 
-``make check-handoff`` runs the hand-off check, which passes only if every
-item below holds.
+``make check-handoff`` checks the whole package against the routed DEF and
+passes only if every item below holds; ``make check-handoff-views`` checks
+the views alone. ``make signoff`` runs the whole check after the sign-off
+command.
 
 ========================= =====================================================
 Item                      Requirement
 ========================= =====================================================
-files                     all eleven files of section 1.1 exist and are not
-                          empty
+files                     every file of section 1.1 exists and is not empty
 netlist                   ``bta.v`` has ``module bta`` with its ports
 abstract outline          ``MACRO bta`` with a ``SIZE`` equal to the DEF's
                           ``DIEAREA``
@@ -135,24 +144,221 @@ timing views              ``cell (bta)`` with a pin of the port's direction
                           for each port, the corner's supply as
                           ``nom_voltage``, and at least one output with an arc
                           from a clock pin
+port hold                 each corner's report has a line for each of the 16
+                          input groups, and its requirement is the negative
+                          slack
+DFM counts                the five counts of the script are present and zero,
+                          and the script passed
+sign-off run              verdict PASS, no check left unrun, and the run's
+                          GDS and DEF hashes equal the package's GDS and the
+                          routed DEF
+timing reports            each of the 12 reports has paths, none violated,
+                          and its worst slack is the run's figure for that
+                          mode, corner and check
+IR reports                each rail's drop is within the specification's
+                          limit of 2.5%, and its voltage file has rows
+SPEF                      each file names ``bta`` as its design
 ========================= =====================================================
 
-``make check-bad-handoff`` builds a copy of the folder whose abstract has lost
-its first pin (``clk``) and passes only if the check fails on it with that
-one miss. On the views of run r05 the check passed, and on the copy it failed
-with ``MISS  bta.lef: no PIN for 1 port(s): clk``.
+Two cases show that the check fails. ``make check-bad-handoff`` gives it a
+package whose abstract has lost its first pin (``clk``): it must fail with
+that one miss. ``make check-bad-handoff-signoff`` gives it the sign-off part
+of a failed run (*Hand-off check case: a failed sign-off run*): it must
+report the verdict, the GDS and DEF of another layout, a violated setup
+path, a padding count of one with the count script failed, and a drop of
+3.10%, seven misses and no other.
 
-2 Clocks and resets
-===================
+2 Clocks and ports
+==================
 
-``clk`` and ``clk_reg`` are asynchronous, and no path between them needs
-balancing at the top. The port budgets count from the mean clock arrival at
-the block's registers. The mean insertion delay over all sinks of ``clk``,
-and that of ``clk_reg``, is within 5 ps of 380 ps at SS on the sign-off
-extraction, so that the block balances with the other shader-core blocks and
-its offset takes under a tenth of the top's skew window of 60 ps. The skew
-over all sinks of ``clk``, macros included, is at most 60 ps at every
-corner.
+2.1 Clocks
+----------
+
+``clk`` (1.45 GHz, period 689.65 ps) and ``clk_reg`` (200 MHz) enter at the
+north centre and are asynchronous; no path between them needs balancing at
+the top. Both run at 100 MHz in scan shift.
+
+The mean insertion delay from each clock pin to the block's sinks, and the
+skew over all sinks of ``clk`` with the macros, are given below for run r11
+on the sign-off run's extraction (``make clock-report-signoff``).
+
+====== ================= ===================== ============
+Corner ``clk`` mean (ps) ``clk_reg`` mean (ps) ``clk`` skew
+====== ================= ===================== ============
+SS     381.1             380.2                 32.0 ps
+TT     278.9             275.3                 25.8 ps
+FF     220.6             214.2                 22.3 ps
+====== ================= ===================== ============
+
+The specification asks for 380 ps of insertion delay so that the block
+balances with the other shader-core blocks, and for 60 ps of skew. The top's
+tree therefore reaches each clock pin of the block 380 ps (at SS) before it
+reaches the top's own registers that exchange data with the block, as it
+does for the other shader-core blocks; the block's registers are then
+clocked with them. The mean lies within 5 ps of 380 ps, so that the block's
+offset takes under a tenth of the top's skew window of 60 ps. The timing
+views carry the insertion delay in their arcs, so a top that reads them
+sees the offset directly.
+
+2.2 Port budgets
+----------------
+
+The port budgets count from the mean clock arrival at the block's
+registers, which is where the constraints place the reference of every
+input and output delay. A port's budget is then what the top may spend
+between that edge at its own register and the block's pin.
+
+============================= =============== ======================= ========================
+Ports                         Clock           Input delay, max / min  Output delay, max / min
+============================= =============== ======================= ========================
+node, ray-load, tmax, result  ``clk``         310 ps / 0 ps           280 ps / 0 ps
+credit, results
+register port (``reg_*``)     ``clk_reg``     2.5 ns / 0 ns           2.5 ns / 0 ns
+scan chains 0 to 31           ``clk``         310 ps / 0 ps           280 ps / 0 ps
+scan chain 32                 ``clk_reg``     2.5 ns / 0 ns           2.5 ns / 0 ns
+============================= =============== ======================= ========================
+
+The constraints assume a ``BUFx2_ASAP7_75t_R`` driving each input and a
+4 fF load on every input and output; 20 ps of setup and 8 ps of hold
+uncertainty; and 5% of on-chip variation on cells and nets (10% on the
+macros). With those, the sign-off run r11 met setup with +18.0 ps at SS and
+hold with +5.8 ps at FF over all paths, the inputs included, and the skew
+between the port registers' clocks was 10.6 ps.
+
+2.3 Input hold without the driver
+---------------------------------
+
+With an ideal input transition (no driving cell) and the minimum input
+delay of zero, hold is not met at every input. The block publishes the
+hold requirement of each input group rather than meeting it inside: the
+shortfall is at most 9.7 ps at FF, which any top path covers with its
+launching register's clock-to-output and its driver (the constraints'
+driver alone restores a positive slack), while meeting it inside would put
+delay cells on up to 272 inputs in the south pin channel, where the pins
+stand at 0.240 um. Each timing view holds the hold constraint of every
+input pin against its clock, so the top's timing checks it.
+
+The table gives each group's worst hold slack from ``bta_port_hold_*.rpt`` of
+run r11. A negative slack, in bold, is the delay that the top must add
+after the clock edge at the mean arrival.
+
+============== ===== ========== ========== ==========
+Group          Ports SS (ps)    TT (ps)    FF (ps)
+============== ===== ========== ========== ==========
+``node_valid`` 1     56.87      36.35      24.72
+``node_group`` 5     18.97      8.76       0.32
+``node_tag``   16    4.31       **-4.00**  **-9.71**
+``node_data``  512   27.32      11.91      2.01
+``ray_valid``  1     62.45      40.12      28.74
+``ray_slot``   10    29.82      13.98      3.42
+``ray_data``   256   12.02      3.65       **-1.99**
+``tmax_valid`` 1     43.99      25.00      12.99
+``tmax_slot``  10    31.40      15.92      2.40
+``tmax_data``  64    37.28      19.25      6.22
+``res_credit`` 1     67.86      37.52      21.59
+``reg_req``    1     27.18      14.60      5.53
+``reg_write``  1     20.57      10.59      2.42
+``reg_addr``   4     20.47      10.57      2.44
+``reg_wdata``  32    25.13      14.07      5.19
+``scan_in``    33    18.59      9.86       5.01
+============== ===== ========== ========== ==========
+
+So ``node_tag`` needs 4.0 ps at TT and 9.7 ps at FF, and ``ray_data`` 2.0 ps
+at FF, of delay outside the block. The other six inputs (the two clocks, the
+two resets, ``scan_en`` and ``test_mode``) have no hold check in the
+functional mode: the resets are taken through synchronizers and have a hold
+false path, and the two test pins are held by case analysis.
+
+The sessions that write the views report the block's worst slacks without
+the driver: setup +12.9, +140.9 and +191.1 ps, and hold +4.3, -4.0 and
+-9.7 ps, at SS, TT and FF (run r11); each worst hold path starts at
+``node_tag``.
+
+3 Pins
+======
+
+The 955 south pins stand on M5 at a pitch of 0.240 um (1.35 to 230.31 um),
+in the traversal unit's pin order: every wide port is on the long south
+edge. The register port, scan, clocks and resets, 143 pins, stand on the
+north edge on M5 at 0.48 um, with the clocks at the centre. ``bta.pins``
+gives the edge and order of each pin; the abstract gives their shapes.
+
+4 Power
+=======
+
+The block's supply pins are its M9 straps: ``VDD`` and ``VSS`` 1.6 um wide
+every 21.6 um, running the full height of the block (10 ``VDD`` and 11
+``VSS`` shapes). Below them the block has M8 straps 1.6 um wide every
+5.376 um for each net, M5 stubs and M1 rails (*Seiana-BTA ray box-test
+array: design plan*, section 8). M8 and M9 are blocked over the whole die
+for the top's signals. The top's M9 grid
+must land on the block's M9 pins, strap on strap, or reach them by straps
+of its own on the same tracks.
+
+The specification allows a static drop of 2.5% of the supply on each rail
+to the block. The sign-off run measures it with ideal supplies at the M9
+pins and 2.5 mW added to each SRAM macro. Run r11 gave 1.73% on ``VDD``
+(12.1 mV) and 1.62% on ``VSS``, at a power of 153.4 mW, of which 118.2 mW are
+the macros (estimates). The top's drop to the block's M9 pins adds to the
+block's own: the chip's drop budget at the block's cells is the top's drop
+at the pins plus the block's 2.5%. The block leaves 0.77 points of its share
+unused.
+
+5 Routing over the block and manufacturability rules
+====================================================
+
+The specification's three manufacturability rules are derived from the
+installed kit by the setup script (``dfm/setup.tcl``), which only tightens
+it, so the kit's own rules still apply. The counting script
+(``dfm/dfm_count.tcl``) measures each on the routed database; it runs from
+the project's root, as it sources the flow's procedures.
+
+=============================================== ============ ====================
+Rule                                            Count, r11   Scope
+=============================================== ============ ====================
+clock trunk wire off M5 and M6                  0            567 trunk nets
+padding violations (one site each side of scan  0            37,892 padded cells
+flops and cells of five or more signal pins)
+block shapes on reserved M6 and M7 tracks       0            696 M6 and 1,207 M7
+                                                             tracks
+=============================================== ============ ====================
+
+Every fourth M6 track and every third M7 track of the kit's grid are left
+empty over the whole block for the chip's buses, evenly spaced. The top may
+route its buses on those tracks over the block; the abstract leaves them
+open (section 1.2).
+
+6 Test
+======
+
+In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+100 MHz; in the functional mode both are 0. The block has full scan: 33
+chains of 17,376 flops in all, 42 to 542 flops each. Chains 0 to 31 are on
+``clk`` and chain 32 on ``clk_reg``; chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. The chains invert, because the kit's scan flop has only an
+inverted output, so a chain of odd length inverts the shifted data.
+``bta.chains`` lists each chain's clock, length and flops in shift order.
+Clock gates take ``scan_en`` on their test pin, so every register shifts. In
+test mode the port resets are used directly, without their synchronizers.
+The sign-off run times the shift mode at every corner (run r11: hold
++5.8 ps at FF), and ``make scan-shift-final`` shifts a pattern through every
+chain of the routed netlist.
+
+7 Resets
+========
+
+``rst_n`` resets the core (``clk``) and ``rst_reg_n`` the register port
+(``clk_reg``), both active low. Each is taken into its domain through a
+two-flop synchronizer inside the block, so the top needs no reset
+synchronizer for them; the internal reset starts and ends two cycles after
+the pin. Each must stay low for at least 25 ns (*Seiana-BTA ray box-test
+array: interface*, section 7.2), and either may be applied alone while the
+other domain runs. ``rst_n`` also resets the result receiver, because the
+block's credit counter restarts at the receiver's depth
+(``RESULT_CREDITS``).
+
+8 Throughput and results
+========================
 
 The block has one ray row, which makes 4 ray-box tests per cycle. A
 receiver that returns each credit at once sees one result every two cycles
@@ -161,23 +367,3 @@ at most, and 64 cycles per node of 32 rays. The default 16 credits
 cycles of the ``res_valid`` it answers (*Seiana-BTA ray box-test array:
 interface*, section 4.2). The latency from acceptance of a node to the
 result of its lane k is 28 + 2k cycles on an idle block.
-
-``rst_n`` also resets the result receiver, because the block's credit counter
-restarts at the receiver's depth (``RESULT_CREDITS``). Both resets must stay
-low for at least 25 ns. Each is synchronized inside the block, so the top
-needs no reset synchronizer for them.
-
-3 Routing over the block
-========================
-
-Every fourth M6 track and every third M7 track of the kit's grid are left
-empty over the whole block for the chip's buses. The block's supply pins are
-its M9 straps. The top's M8 and M9 grid must connect to them.
-
-4 Test
-======
-
-In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-100 MHz. Chains 0 to 31 are on ``clk`` and chain 32 on ``clk_reg``. The
-chains invert, because the kit's scan flop has only an inverted output. Their
-order and length are listed in the scan-chain file.
