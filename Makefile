@@ -6,6 +6,7 @@ SHELL   := /bin/bash
 BUILD   := build
 THREADS ?= 4
 PYTHON  ?= python3
+PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/bta.toml
 
@@ -15,7 +16,7 @@ SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := $(BUILD)/signoff/bta
 
-.PHONY: all test check-spef check-bad-spef picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
+.PHONY: all test check-spef check-bad-spef drc-samples picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
 
 all: place
 
@@ -98,6 +99,24 @@ scan-shift-final: route
 
 xcheck-all: route
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLISTS="$(BUILD)/synth/bta.v $(BUILD)/pnr/place.v $(BUILD)/pnr/final.v"
+
+# ============================================================================
+# DRC samples
+# ============================================================================
+
+# The sign-off command checks DRC on a sample of the die's windows of 10 um.
+# Three further draws of its DRC group, each in a folder of its own, and the
+# windows and markers of those and of the whole run. The die size is the
+# frozen outline's.
+DRC_SEEDS ?= 1 2 3
+DIE_SIZE  := 231.66 178.2
+
+drc-samples: final
+	@for seed in $(DRC_SEEDS); do \
+	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed$$seed \
+	        > $(BUILD)/drc_seed$$seed.log 2>&1; tail -n 1 $(BUILD)/drc_seed$$seed.log; \
+	    grep -q '^PASS  drc' $(BUILD)/drc_seed$$seed.log || { echo "DRC of seed $$seed did not pass" >&2; exit 1; }; done
+	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(SIGNOFF_OUT) $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
 
 # ============================================================================
 # Hand-off netlist and parasitics

@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# drc_windows.py    Windows and markers of sign-off DRC runs
+# ----------------------------------------------------------------------------
+"""Usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM RUN_FOLDER...
+
+For each sign-off run folder, reads the window layouts that the DRC step
+cut (drc/window*.gds) and its marker list (drc/violations.txt), and prints
+the windows drawn, how many of them no earlier folder covered, the windows
+covered so far, and the markers by rule. Needs the klayout module.
+
+A window is located by the clipped shapes of its layout: the median centre
+of the bounding boxes of the layers whose shapes span about one window
+(0.8 to 1.3 pitches each way), since the clip keeps a margin around the
+window and a layer with few shapes in it spans less. Exits 1 if a window cannot be located or two windows of one run
+fall on the same place.
+"""
+import collections
+import glob
+import math
+import os
+import re
+import statistics
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+
+
+def window_place(path, pitch_x, pitch_y, columns, rows):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    centres_x, centres_y = [], []
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox().to_dtype(layout.dbu)
+        if (0.8 * pitch_x <= box.width() <= 1.3 * pitch_x
+                and 0.8 * pitch_y <= box.height() <= 1.3 * pitch_y):
+            centres_x.append(box.center().x)
+            centres_y.append(box.center().y)
+    if not centres_x:
+        return None
+    column = math.floor(statistics.median(centres_x) / pitch_x)
+    row = math.floor(statistics.median(centres_y) / pitch_y)
+    if not (0 <= column < columns and 0 <= row < rows):
+        return None
+    return column, row
+
+
+def main():
+    if len(sys.argv) < 4:
+        raise SystemExit(__doc__)
+    width, height = float(sys.argv[1]), float(sys.argv[2])
+    columns, rows = math.ceil(width / WINDOW_UM - 1e-9), math.ceil(height / WINDOW_UM - 1e-9)
+    pitch_x, pitch_y = width / columns, height / rows
+    total = columns * rows
+    print(f"die {width} x {height} um: {columns} x {rows} = {total} windows of "
+          f"{pitch_x:.3f} x {pitch_y:.3f} um")
+    covered = set()
+    failed = False
+    for folder in sys.argv[3:]:
+        files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+        places = []
+        for path in files:
+            place = window_place(path, pitch_x, pitch_y, columns, rows)
+            if place is None:
+                print(f"{folder}: cannot locate {os.path.basename(path)}")
+                failed = True
+                continue
+            places.append(place)
+        doubled = [place for place, count in collections.Counter(places).items() if count > 1]
+        if doubled:
+            print(f"{folder}: {len(doubled)} places hold more than one window: {doubled[:5]}")
+            failed = True
+        new = set(places) - covered
+        covered |= set(places)
+        markers = collections.Counter()
+        violations = os.path.join(folder, "drc", "violations.txt")
+        if not os.path.isfile(violations):
+            print(f"{folder}: no drc/violations.txt")
+            failed = True
+        else:
+            with open(violations) as handle:
+                for line in handle:
+                    words = line.split()
+                    if len(words) != 5 or not re.match(r"^-?\d", words[1]):
+                        print(f"{folder}: marker line not understood: {line.strip()}")
+                        failed = True
+                        continue
+                    markers[words[0]] += 1
+        if not files:
+            print(f"{folder}: no window layouts")
+            failed = True
+        print(f"{os.path.basename(folder.rstrip('/'))}: {len(places)} windows, {len(new)} not covered before, "
+              f"{len(covered)} of {total} covered so far ({100.0 * len(covered) / total:.1f}%), "
+              f"{sum(markers.values())} markers in {len(markers)} rules")
+        for rule, count in sorted(markers.items()):
+            print(f"    {rule:<20} {count}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
