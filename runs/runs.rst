@@ -63,7 +63,8 @@ with the reduced ray row*, *Seiana-BTA run r04: clock tree, routing and
 GDS*, *Seiana-BTA run r05: power grid, port buffers, ECO*, *Seiana-BTA run
 r06: output port buffers, sign-off*, *Seiana-BTA run r07: SRAM clock feeds,
 clock skew*, *Seiana-BTA run r08: one ray row, macro arrangements* and
-*Seiana-BTA runs r09 to r11: one-row routing, ECO stage, sign-off*. r07
+*Seiana-BTA runs r09 to r11: one-row routing, ECO stage, sign-off*, and
+*Seiana-BTA run r11: DRC on three further window draws*. r07
 starts from the placement of r06, and r09 from that of r08. The sign-off command keeps the
 main figures of the last recorded whole run in ``runs/signoff.csv``, which
 it writes itself.
