@@ -7,7 +7,8 @@
 Counts the ASAP7 standard-cell instances of a flat netlist by flavour (_SL,
 _L, _R, _SRAM suffix) and fails when SLVT cells exceed LIMIT_PERCENT (35 by
 default) of all standard cells. Macros and other cells without a flavour
-suffix are counted apart and not shared.
+suffix are counted apart and not shared, and so are fill and tap cells,
+which have no logic and would dilute the share.
 """
 import re
 import sys
@@ -15,6 +16,7 @@ import sys
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(", re.M)
 FLAVOUR = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
+PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_")
 
 
 def main():
@@ -28,8 +30,12 @@ def main():
 
     counts = {"SL": 0, "L": 0, "R": 0, "SRAM": 0}
     other = 0
+    physical = 0
     for master, _ in INSTANCE.findall(text):
         if master in KEYWORDS:
+            continue
+        if PHYSICAL.match(master):
+            physical += 1
             continue
         match = FLAVOUR.search(master)
         if match:
@@ -44,6 +50,7 @@ def main():
     for name, label in (("L", "LVT"), ("SL", "SLVT"), ("R", "RVT"), ("SRAM", "SRAM")):
         print(f"{label:5s} {counts[name]:8d} {100.0 * counts[name] / total:7.2f}%")
     print(f"other {other:8d} (macros and cells without a flavour)")
+    print(f"fill  {physical:8d} (fill and tap cells, not shared)")
     share = 100.0 * counts["SL"] / total
     if share > limit:
         print(f"VT SHARE FAILED: SLVT {share:.2f}% of {total} cells, limit {limit:.0f}%")
