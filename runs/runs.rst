@@ -42,6 +42,7 @@ r10   1    bd8b7c1   routed      +20.3    0        +8.2  0        0     13,777  
 r10   1    bd8b7c1   sign-off    stopped  n/a      n/a   n/a      n/a   n/a        electrical check failed
 r11   1    ae899d0   routed      +12.9    0        +6.6  0        0     13,622     69,057, 91,605
 r11   1    ae899d0   sign-off    +18.0    0        +5.8  n/a      pass  13,449     69,039, 85,671
+r12   1    98a333c   release     +18.0    0        +5.8  n/a      pass  13,449     69,039, 85,671
 ===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
 Area is the synthesized standard-cell area, and for r04 to r07 and r09 to
@@ -63,8 +64,10 @@ with the reduced ray row*, *Seiana-BTA run r04: clock tree, routing and
 GDS*, *Seiana-BTA run r05: power grid, port buffers, ECO*, *Seiana-BTA run
 r06: output port buffers, sign-off*, *Seiana-BTA run r07: SRAM clock feeds,
 clock skew*, *Seiana-BTA run r08: one ray row, macro arrangements* and
-*Seiana-BTA runs r09 to r11: one-row routing, ECO stage, sign-off*, and
-*Seiana-BTA run r11: DRC on three further window draws*. r07
+*Seiana-BTA runs r09 to r11: one-row routing, ECO stage, sign-off*,
+*Seiana-BTA run r11: DRC on three further window draws* and *Seiana-BTA
+run r12: release 1.0 sign-off*. r12 rebuilt the layout of r11 from a clean
+clone, with the same routed DEF, and ran the command with its release bars. r07
 starts from the placement of r06, and r09 from that of r08. The sign-off command keeps the
 main figures of the last recorded whole run in ``runs/signoff.csv``, which
 it writes itself.
