@@ -9,7 +9,9 @@ Seiana-BTA ray box-test array: integration notes
 ``bta`` is handed over as one hard macro of 231.660 x 178.200 um with its
 signal pins on M5 and its supply pins on M9. These notes give the top what
 it needs to place, route, time and power the block. Figures name the run
-that made them (``runs/runs.rst``). Figures of the macros' paths and power
+that made them (``runs/runs.rst``); run r12, the release run, rebuilt the
+layout of r11 with the same routed DEF and package views and gave the same
+sign-off figures. Figures of the macros' paths and power
 rest on their typical-only views and are estimates.
 
 1 Hand-off package
