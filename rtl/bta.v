@@ -45,8 +45,10 @@ module bta #(
 );
 
     // A ray holds its result space for 21 cycles from issue to release, so a
-    // row fed every other cycle needs 11 entries. The twelfth covers a
-    // displaced read.
+    // row fed every other cycle needs 11 entries. A read displaced by a write
+    // also holds the row's next issue back, so it does not raise the count.
+    // The twelfth entry is used only when results wait for credits: the row
+    // then stops issuing with 12 entries reserved.
     localparam RESULT_DEPTH = 12;
 
     // ------------------------------------------------------------------------

@@ -32,6 +32,7 @@ module bta_result_out #(
 
     localparam WIDTH    = 74;
     localparam ROW_BITS = 2;
+    localparam SLOTS    = 1 << ROW_BITS;
 
     // ------------------------------------------------------------------------
     // Result buffer per row
@@ -115,6 +116,12 @@ module bta_result_out #(
 
     wire pop = (credits_q != 6'd0) & (|not_empty);
 
+    // The select is ROW_BITS wide, so both vectors that it reads are padded
+    // with empty rows to 2^ROW_BITS, and every value of the select or of the
+    // candidate's low bits reads a defined row.
+    wire [SLOTS-1:0]       not_empty_all = {{(SLOTS - ROWS){1'b0}}, not_empty};
+    wire [WIDTH*SLOTS-1:0] head_all      = {{(WIDTH * (SLOTS - ROWS)){1'b0}}, head};
+
     // Round robin, starting after the row served last
     always @(*) begin : round_robin
         integer index;
@@ -123,7 +130,7 @@ module bta_result_out #(
         found  = 1'b0;
         for (index = 1; index <= ROWS; index = index + 1) begin
             candidate = ({30'd0, last_q} + index) % ROWS;
-            if (!found && not_empty[candidate]) begin
+            if (!found && not_empty_all[candidate[ROW_BITS-1:0]]) begin
                 select = candidate[ROW_BITS-1:0];
                 found  = 1'b1;
             end
@@ -167,7 +174,7 @@ module bta_result_out #(
     );
 
     always @(posedge out_clk)
-        out_data_q <= head[WIDTH * select +: WIDTH];
+        out_data_q <= head_all[WIDTH * select +: WIDTH];
 
     always @(posedge clk) begin
         if (!rst_n)
