@@ -78,3 +78,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_cycles_per_node"
 max = 64.0
+
+# Outline of the one-row block: 1.3:1 at 62% starting utilization of the
+# frozen netlist gives a die of 231.660 x 178.200 um (41,281.8 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 41300
