@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage global_place
+open_stage spares
 
 set clock_chains {clk 32 clk_reg 1}
 set fanout_limit 20
