@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 set corners {ss ff}
-open_stage_corners cts $corners
+open_stage_corners input_hold $corners
 clock_wire_on_m5
 set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
 

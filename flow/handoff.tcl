@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_drivers.tcl]
 
 set view     [env_or HANDOFF_VIEW ""]
 set out_file [env_or HANDOFF_OUT ""]
@@ -143,37 +144,6 @@ if {$view eq "netlist"} {
         }
     }
     write_verilog -remove_cells $fill_masters $out_file
-}
-
-# ============================================================================
-# Timing view
-# ============================================================================
-
-# The parent models its own drivers into the block's inputs, so the port
-# driver of the constraints must stay out of every arc. set_drive cannot
-# replace a driving cell once one is set, so the SDC is read from a copy
-# without its set_driving_cell lines. The loads and the rest stay as written.
-proc sdc_without_drivers {sdc} {
-    set handle [open $sdc r]
-    set lines [split [read $handle] \n]
-    close $handle
-    set kept {}
-    set dropped 0
-    foreach line $lines {
-        if {[regexp {^\s*set_driving_cell\s} $line]} {
-            if {[string index [string trimright $line] end] eq "\\"} {
-                error "$sdc: a set_driving_cell line runs on, so it cannot be dropped alone"
-            }
-            incr dropped
-            continue
-        }
-        lappend kept $line
-    }
-    set handle [file tempfile copy bta_handoff.sdc]
-    puts $handle [join $kept \n]
-    close $handle
-    puts "timing view: $dropped set_driving_cell line(s) of $sdc left out"
-    return $copy
 }
 
 # ============================================================================
