@@ -221,11 +221,18 @@ proc slack_figures {corners} {
 # moved to the far end of the run and legalized, and its nets are routed
 # again. A short jog far from any pin, as an ECO's reroute left on an SRAM
 # feed in run r09, is first routed again as it stands. If the jog comes
-# back, the nearest load is moved 1 um or more towards its far end. Each
-# round takes new global routes for the nets it touches. In run r10 such a
-# jog sat in the node queue's crowded pin channel, and neither a reroute on
-# the old guides nor a move to its far end took it away. The
-# allowance is the DFM script's (0.5 um within 0.2 um of a pin).
+# back, the nearest load is moved to the jog's far end, so that its pin
+# lies under the other M5 run. In run r10 such a jog sat in the node
+# queue's crowded pin channel, and neither a reroute on the old guides nor
+# a move to its far end took it away; a move of 1 um did. In the first
+# spare-cell run a jog of 0.17 um on a root net sat beside an SRAM's corner,
+# 11 um from the nearest pin, and came back after a reroute and moves of
+# 1 um of one buffer; moving the buffers at both ends of the run 4 um away
+# from the SRAM cleared it. A jog that is still there after the move to its
+# far end therefore moves the cells at both ends of its run together, 4 um
+# one way, then the other, then 8 um. Each round takes new global routes for
+# the nets it touches. The allowance is the DFM script's (0.5 um within
+# 0.2 um of a pin).
 proc trunk_misses {} {
     set misses {}
     set shape  [odb::dbShape]
@@ -261,9 +268,39 @@ proc near_pin {net shape reach} {
     return 0
 }
 
+# The cells whose pins end the run on either side of a jog: the nearest
+# pin of the net beyond each end, across the jog's direction.
+proc run_ends {net x_low y_low x_high y_high} {
+    set across [expr {($x_high - $x_low) >= ($y_high - $y_low) ? 1 : 0}]
+    set centre [expr {$across ? ($y_low + $y_high) / 2 : ($x_low + $x_high) / 2}]
+    set ends {}
+    foreach side {-1 1} {
+        set best ""
+        set found ""
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok pin_x pin_y
+            set offset [expr {($across ? $pin_y : $pin_x) - $centre}]
+            if {$offset * $side <= 0} {
+                continue
+            }
+            set distance [expr {abs($pin_x - ($x_low + $x_high) / 2) + abs($pin_y - ($y_low + $y_high) / 2)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set found [$iterm getInst]
+            }
+        }
+        if {$found ne ""} {
+            lappend ends $found
+        }
+    }
+    return $ends
+}
+
 proc repair_trunk_layers {drc_file} {
     set tried [dict create]
-    for {set round 1} {$round <= 3} {incr round} {
+    set attempts [dict create]
+    set run_moves {4.0 -4.0 8.0}
+    for {set round 1} {$round <= 5} {incr round} {
         set misses [trunk_misses]
         puts "trunk layer repair, round $round: [llength $misses] segments off the trunk layers"
         if {[llength $misses] == 0} {
@@ -294,20 +331,28 @@ proc repair_trunk_layers {drc_file} {
                 puts "  [$net getName]: routed again"
                 continue
             }
-            set inst [$nearest getInst]
+            set moves {}
             lassign [$nearest getAvgXY] found pin_x pin_y
             set far_x [expr {abs($pin_x - $x_low) > abs($pin_x - $x_high) ? $x_low : $x_high}]
-            set shift [expr {$far_x - $pin_x}]
-            if {$best > [dbu 1.0] && abs($shift) < [dbu 1.0]} {
-                set shift [expr {$shift < 0 ? -[dbu 1.0] : [dbu 1.0]}]
+            dict incr attempts [$net getName]
+            set attempt [dict get $attempts [$net getName]]
+            if {$best <= [dbu 1.0] || $attempt == 1} {
+                lappend moves [$nearest getInst] [expr {$far_x - $pin_x}]
+            } elseif {$attempt - 2 < [llength $run_moves]} {
+                set shift [dbu [lindex $run_moves [expr {$attempt - 2}]]]
+                foreach inst [run_ends $net $x_low $y_low $x_high $y_high] {
+                    lappend moves $inst $shift
+                }
             }
-            lassign [$inst getLocation] inst_x inst_y
-            $inst setLocation [expr {$inst_x + $shift}] $inst_y
-            puts "  [$net getName]: [$inst getName] moved [format %.3f [microns $shift]] um"
-            foreach iterm [$inst getITerms] {
-                set other [$iterm getNet]
-                if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
-                    lappend rerouted $other
+            foreach {inst shift} $moves {
+                lassign [$inst getLocation] inst_x inst_y
+                $inst setLocation [expr {$inst_x + $shift}] $inst_y
+                puts "  [$net getName]: [$inst getName] moved [format %.3f [microns $shift]] um"
+                foreach iterm [$inst getITerms] {
+                    set other [$iterm getNet]
+                    if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+                        lappend rerouted $other
+                    }
                 }
             }
         }
