@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# bad_clock_input.tcl    Clock tree with one SRAM clocked from the root
+# bad_clock_input.tcl    Clock trees with an early SRAM or a gated spare
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -19,3 +19,28 @@ $input connect [[[block] findBTerm clk] getNet]
 
 file mkdir [file join $pnr_dir bad]
 write_db [file join $pnr_dir bad clock_fault.odb]
+
+# A second copy with one spare flop clocked behind a clock gate.
+open_database [stage_file cts odb]
+set spare ""
+foreach inst [[block] getInsts] {
+    if {[string match spare_*_sdff [$inst getName]]} {
+        set spare $inst
+        break
+    }
+}
+set gate ""
+foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        set gate $inst
+        break
+    }
+}
+if {$spare eq "" || $gate eq ""} {
+    error "no spare flop or no clock gate in the clock tree stage"
+}
+set clock_pin [$spare findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect [[$gate findITerm GCLK] getNet]
+puts "spare [$spare getName] clocked behind [$gate getName]"
+write_db [file join $pnr_dir bad spare_gated.odb]

@@ -23,7 +23,8 @@ MODES = ("func", "shift")
 DFM_FILES = ["dfm/setup.tcl", "dfm/common.tcl", "dfm/dfm_count.tcl", "dfm/dfm_counts.log"]
 VIEW_FILES = ["bta.gds", "bta.odb", "bta.lef"] + [f"bta_{corner}.lib" for corner in CORNERS] + [
     f"bta_port_hold_{corner}.rpt" for corner in CORNERS] + [
-    "bta.v", "bta_func.sdc", "bta_shift.sdc", "bta.chains", "bta.pins"] + DFM_FILES
+    "bta.v", "bta_func.sdc", "bta_shift.sdc", "bta.chains", "bta.pins", "bta.spares",
+    "bta_spares.rpt"] + DFM_FILES
 TIMING_FILES = [f"signoff/timing/{mode}/{corner.upper()}/{check}.rpt"
                 for mode in MODES for corner in CORNERS for check in ("setup", "hold")]
 IR_FILES = [f"signoff/ir/{net}.{kind}" for net in ("VDD", "VSS") for kind in ("log", "voltage.csv")]
@@ -390,6 +391,8 @@ def check_port_hold(path, corner):
                 miss(f"{label}: group {group} has no port")
             if abs(needs - max(0.0, -slack)) > 0.005:
                 miss(f"{label}: group {group} needs {needs} ps with a slack of {slack} ps")
+            if slack < 0:
+                miss(f"{label}: group {group} misses hold by {-slack:.2f} ps with no port driver")
             seen[group] = slack
     absent = [group for group in PORT_HOLD_GROUPS if group not in seen]
     if absent:
@@ -397,6 +400,42 @@ def check_port_hold(path, corner):
     if seen:
         worst = min(seen, key=seen.get)
         print(f"{label}: {len(seen)} groups, worst {worst} at {seen[worst]:.2f} ps")
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+def check_spares(list_path, report_path):
+    passed = False
+    reported = None
+    with open(report_path) as handle:
+        for line in handle:
+            passed = passed or line.startswith("SPARE REPORT PASSED")
+            match = re.match(r"^spare cells\s+(\d+) of", line)
+            if match:
+                reported = int(match.group(1))
+    if not passed:
+        miss("bta_spares.rpt: the spare report did not pass")
+    if reported is None:
+        miss("bta_spares.rpt: no spare cell count")
+    listed = 0
+    header = ""
+    with open(list_path) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                header += line
+                continue
+            words = line.split()
+            if len(words) != 6 or not words[0].startswith("spare_"):
+                miss(f"bta.spares: line not understood: {line.strip()}")
+                continue
+            listed += 1
+    if "checks passed" not in header:
+        miss("bta.spares: the list does not say that its checks passed")
+    if reported is not None and listed != reported:
+        miss(f"bta.spares: {listed} spares listed, the report counts {reported}")
+    print(f"bta.spares: {listed} spares listed, report {'passed' if passed else 'not passed'}")
 
 
 # ============================================================================
@@ -601,6 +640,8 @@ def main():
             check_port_hold(os.path.join(folder, name), corner)
     if "dfm/dfm_counts.log" in present:
         check_dfm(os.path.join(folder, "dfm/dfm_counts.log"))
+    if "bta.spares" in present and "bta_spares.rpt" in present:
+        check_spares(os.path.join(folder, "bta.spares"), os.path.join(folder, "bta_spares.rpt"))
     if not views_only:
         check_signoff(folder, def_path, present)
 

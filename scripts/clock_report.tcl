@@ -19,6 +19,7 @@ if {![file exists $database]} {
     exit 2
 }
 open_corners $database [list $corner] 1
+set failures {}
 
 # ============================================================================
 # Limits
@@ -63,19 +64,82 @@ if {$spef_file ne ""} {
 }
 
 # ============================================================================
+# Spare flops
+# ============================================================================
+
+# A spare flop must hang on its clock's tree ungated, so that a later fix
+# that uses it is clocked every cycle. Its clock net is walked back to the
+# port through buffers and inverters; a clock gate on the way fails it.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] 0]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list "" 0]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [list [lindex [clock_source [[$driver findITerm CLK] getNet]] 0] 1]
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return [list "" 0]
+        }
+        set net [lindex $inputs 0]
+    }
+    return [list "" 0]
+}
+
+set spare_clock [dict create]
+foreach inst [[block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        lappend failures "spare flop [$inst getName] has no clock"
+        continue
+    }
+    lassign [clock_source $net] port gated
+    if {$port eq ""} {
+        lappend failures "spare flop [$inst getName]: clock not traced to a port"
+    } elseif {$gated} {
+        lappend failures "spare flop [$inst getName]: clock gated on the way from $port"
+    }
+    dict lappend spare_clock $port [$inst getName]
+}
+if {[dict size $spare_clock] == 0} {
+    lappend failures "no spare flops found"
+}
+
+# ============================================================================
 # Sinks
 # ============================================================================
 
 # Every register and macro clock pin is a sink. Clock gates are not, their
 # registers are. The latency of a sink is midway between its early and late
 # rising arrival, derates included.
-set failures {}
 set rows {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set values {}
     set macro_values {}
     set register_values {}
+    set spare_values {}
     set macros 0
     set unread 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -95,6 +159,9 @@ foreach clock [all_clocks] {
             lappend macro_values $latency
         } else {
             lappend register_values $latency
+        }
+        if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend spare_values $latency
         }
         lappend values $latency
     }
@@ -123,6 +190,17 @@ foreach clock [all_clocks] {
             [expr {[tcl::mathfunc::max {*}$macro_values] - [tcl::mathfunc::min {*}$macro_values]}]]
     }
 
+    set spares_expected [expr {[dict exists $spare_clock $name] ? [llength [dict get $spare_clock $name]] : 0}]
+    if {[llength $spare_values] != $spares_expected} {
+        lappend failures "$name: [llength $spare_values] spare flops are sinks, $spares_expected reach it ungated"
+    }
+    if {[llength $spare_values] > 0} {
+        lappend rows [list "  spares" [llength $spare_values] 0 \
+            [expr {[tcl::mathop::+ {*}$spare_values] / [llength $spare_values]}] \
+            [tcl::mathfunc::min {*}$spare_values] [tcl::mathfunc::max {*}$spare_values] \
+            [expr {[tcl::mathfunc::max {*}$spare_values] - [tcl::mathfunc::min {*}$spare_values]}]]
+    }
+
     if {$skew > $skew_limit} {
         lappend failures [format "%s: skew %.1f ps over %.0f ps" $name $skew $skew_limit]
     }
@@ -146,6 +224,9 @@ puts [format "%-8s %7s %6s %9s %9s %9s %8s" clock sinks macros "mean ps" "min ps
 foreach row $rows {
     lassign $row name count macros mean low high skew
     puts [format "%-8s %7d %6d %9.1f %9.1f %9.1f %8.1f" $name $count $macros $mean $low $high $skew]
+}
+dict for {port names} $spare_clock {
+    puts "spare flops on $port: [llength $names]"
 }
 if {[llength $failures] > 0} {
     foreach failure $failures {

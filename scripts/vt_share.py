@@ -8,7 +8,9 @@ Counts the ASAP7 standard-cell instances of a flat netlist by flavour (_SL,
 _L, _R, _SRAM suffix) and fails when SLVT cells exceed LIMIT_PERCENT (35 by
 default) of all standard cells. Macros and other cells without a flavour
 suffix are counted apart and not shared, and so are fill and tap cells,
-which have no logic and would dilute the share.
+which have no logic and would dilute the share. Spare cells (instances
+named spare_*) are shared like every other cell, and their count and
+flavours are printed.
 """
 import re
 import sys
@@ -29,9 +31,10 @@ def main():
         return 1
 
     counts = {"SL": 0, "L": 0, "R": 0, "SRAM": 0}
+    spares = {"SL": 0, "L": 0, "R": 0, "SRAM": 0}
     other = 0
     physical = 0
-    for master, _ in INSTANCE.findall(text):
+    for master, name in INSTANCE.findall(text):
         if master in KEYWORDS:
             continue
         if PHYSICAL.match(master):
@@ -40,6 +43,8 @@ def main():
         match = FLAVOUR.search(master)
         if match:
             counts[match.group(1)] += 1
+            if name.lstrip("\\").startswith("spare_"):
+                spares[match.group(1)] += 1
         else:
             other += 1
 
@@ -51,6 +56,9 @@ def main():
         print(f"{label:5s} {counts[name]:8d} {100.0 * counts[name] / total:7.2f}%")
     print(f"other {other:8d} (macros and cells without a flavour)")
     print(f"fill  {physical:8d} (fill and tap cells, not shared)")
+    flavours = ", ".join(f"{count} {label}" for label, count in
+                         (("LVT", spares["L"]), ("SLVT", spares["SL"]), ("RVT", spares["R"])) if count)
+    print(f"spare {sum(spares.values()):8d} (included above: {flavours or 'none'})")
     share = 100.0 * counts["SL"] / total
     if share > limit:
         print(f"VT SHARE FAILED: SLVT {share:.2f}% of {total} cells, limit {limit:.0f}%")
