@@ -54,7 +54,7 @@ signoff-quick:
 # The whole sign-off run on the routed layout, then the project's own checks
 # of the targets that the command does not measure. Every part runs, and the
 # target fails unless the command says SIGNOFF PASS and every check passes.
-SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report clock-report-signoff reset-timing scan-shift-final xcheck-all check-handoff check-spef
+SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report clock-report-signoff spare-report reset-timing scan-shift-final xcheck-all check-handoff check-spef equivalence-release-1.0
 
 signoff: final
 	@failed=""; \
@@ -104,19 +104,36 @@ xcheck-all: route
 # DRC samples
 # ============================================================================
 
-# The sign-off command checks DRC on a sample of the die's windows of 10 um.
-# Three further draws of its DRC group, each in a folder of its own, and the
-# windows and markers of those and of the whole run. The die size is the
-# frozen outline's.
-DRC_SEEDS ?= 1 2 3
-DIE_SIZE  := 231.66 178.2
+# The sign-off command checks DRC on a sample of the die's windows of 10 um,
+# drawn anew with each seed. Further draws of its DRC group, each in a
+# folder of its own, three side by side, up to twelve, stopping once three
+# draws in a row add no window to those already checked (the whole run's
+# included). The die size is the frozen outline's.
+DRC_SEED_LAST ?= 12
+DRC_BATCH     ?= 3
+DIE_SIZE      := 231.66 178.2
 
 drc-samples: final
-	@for seed in $(DRC_SEEDS); do \
-	    $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed$$seed \
-	        > $(BUILD)/drc_seed$$seed.log 2>&1; tail -n 1 $(BUILD)/drc_seed$$seed.log; \
-	    grep -q '^PASS  drc' $(BUILD)/drc_seed$$seed.log || { echo "DRC of seed $$seed did not pass" >&2; exit 1; }; done
-	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $(SIGNOFF_OUT) $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
+	@folders="$(SIGNOFF_OUT)"; seed=1; \
+	test -f $(SIGNOFF_OUT)/report.json || { echo "no whole sign-off run in $(SIGNOFF_OUT)" >&2; exit 1; }; \
+	while [ $$seed -le $(DRC_SEED_LAST) ]; do \
+	    batch=""; \
+	    for offset in $$(seq 0 $$(( $(DRC_BATCH) - 1 ))); do \
+	        [ $$(( seed + offset )) -le $(DRC_SEED_LAST) ] && batch="$$batch $$(( seed + offset ))"; done; \
+	    for draw in $$batch; do \
+	        $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$draw --out $(BUILD)/signoff/drc_seed$$draw \
+	            > $(BUILD)/drc_seed$$draw.log 2>&1 & done; wait; \
+	    for draw in $$batch; do \
+	        tail -n 1 $(BUILD)/drc_seed$$draw.log; \
+	        grep -q '^PASS  drc' $(BUILD)/drc_seed$$draw.log || { echo "DRC of seed $$draw did not pass" >&2; exit 1; }; \
+	        folders="$$folders $(BUILD)/signoff/drc_seed$$draw"; done; \
+	    $(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $$folders > $(BUILD)/drc_windows.log || \
+	        { cat $(BUILD)/drc_windows.log; exit 1; }; \
+	    idle=$$(sed -n 's/^draws in a row at the end that added no window: //p' $(BUILD)/drc_windows.log); \
+	    test -n "$$idle" || { echo "drc_windows.py gave no count of idle draws" >&2; exit 1; }; \
+	    seed=$$(( seed + $(DRC_BATCH) )); \
+	    if [ $$idle -ge 3 ]; then echo "three draws in a row added no window"; break; fi; \
+	done; cat $(BUILD)/drc_windows.log
 
 # ============================================================================
 # Hand-off netlist and parasitics
@@ -144,7 +161,7 @@ check-bad-spef: handoff-views
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff-views check-bad-handoff check-bad-handoff-signoff check-bad-spef
+TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack spare-report check-bad-spares reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff-views check-bad-handoff check-bad-handoff-signoff check-bad-spef
 
 test:
 	@passed=0; failed=0; names=""; \
@@ -168,7 +185,12 @@ clean:
 # Record picture
 # ============================================================================
 
-$(BUILD)/pnr/bta_place_small.png: $(BUILD)/pnr/bta_place.png scripts/shrink_png.py
-	$(PYTHON) scripts/shrink_png.py $< $@ 3
+# The placed layout with each spare cell marked and a ring of the 15 um
+# reach around each cluster's centre, at half size.
+$(BUILD)/pnr/bta_place_spares.png: $(BUILD)/pnr/bta_place.png $(BUILD)/pnr/place.odb scripts/mark_spares.py
+	$(PYTHON) scripts/mark_spares.py $< $(BUILD)/pnr/place.def $@
+
+$(BUILD)/pnr/bta_place_small.png: $(BUILD)/pnr/bta_place_spares.png scripts/shrink_png.py
+	$(PYTHON) scripts/shrink_png.py $< $@ 2
 
 picture: $(BUILD)/pnr/bta_place_small.png

@@ -13,8 +13,11 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan gave three
 more cases (S1 to S3). The change to one ray row and its new outline and
 floorplan was reviewed in the same way (C1 to C4), and the revised plan was
-read once more against the requirements (D cases). Each finding that held is listed below with its fix and the test
-or run that covers it. Bench runs are named by their plusargs.
+read once more against the requirements (D cases). The plan for the releases
+after 1.0, with spare cells (release 1.1) and a first change in metal only
+(release 1.2), was read against the released design (E cases). Each finding
+that held is listed below with its fix and the test or run that covers it.
+Bench runs are named by their plusargs.
 
 2 Findings
 ==========
@@ -108,6 +111,34 @@ D6   The clock trim is not checked again after    low      The clock report chec
      clocks, and the tree stage aims the SRAMs             extraction, and on the sign-off command's    ``make clock-report-signoff`` in
      55 ps before the latest flop, the ECO 50 ps.          own. The ECO's 50 ps sets the final          ``make signoff``; runs r09 to r11.
                                                            schedule.
+E1   No net carries "writes waiting": it is an    medium   Each region's signals are ORed in a nearby   Release 1.2: the ECO's run record gives each
+     OR of about 18 flops at both edge channels            cluster and each leg carried by spare        leg's length, transition and slack at SS,
+     and the south pins, 100 to 200 um from the            buffers, budgeted on the 1.1 placement       and the sign-off command's electrical and
+     status hold register. One NOR2 driving a              before the spares are chosen.                slack checks run on the ECO layout. Not yet
+     180 um leg leaves about 350 ps of                                                                  covered.
+     transition, over the 320 ps limit.
+E2   Bit 7 of the captured read word is both      medium   The gate goes where ``status_idle`` enters   Release 1.2: a bench case that reads a
+     ``STATUS.idle`` and bit 7 of each conflict            the read mux, or is qualified by the STATUS  conflict counter above 127 while writes
+     counter; gating the register's input makes            address decode; the crossings check must     wait, equivalence of the ECO netlist to the
+     a count of 200 read as 72 while writes                still pass.                                  changed RTL, the crossings check. Not yet
+     wait.                                                                                              covered.
+E3   A spare flop on its nearest leaf sits behind medium   Spare flops on the ungated ``clk`` net       ``make clock-report`` lists the spare flops
+     a queue entry's clock gate, so a fix that             before the tree, clock, scan-in and          as sinks of each clock and fails on one
+     uses it updates only when that entry is               scan-enable connected and only data tied;    behind a clock gate (``make
+     written; tying every input ties scan enable           one ``clk_reg`` spare flop in that clock's   check-bad-clock``); the scan shift through
+     too; with no ``clk_reg`` spare a fix in the           chain beside the register block.             every chain on the routed netlist (run r13).
+     register handshake has none.
+E4   The sign-off run checks 87 of 432 DRC        medium   For release 1.1, at most twelve seeded       ``make drc-samples`` on the 1.1 layout,
+     windows, and the ECO's legs cross 20 to 40            draws, stopping after three in a row that    with the windows never checked listed (run
+     windows that no draw may have checked. Draws          add no window; for the ECO, draws until      r14). The ECO's draws until its windows are
+     are not uniform, so drawing until all are             every window that a changed net crosses is   covered: release 1.2, not yet covered.
+     covered has no bound.                                 checked.
+E5   A release with ``--release`` compares with   medium   Each release has a run with ``--record`` and The release records of 1.1 (runs r13 and
+     a record that only a separate ``--record``            one with ``--release`` from a clean clone;   r15); the CI step count and time in the
+     run writes; the ECO needs a locked limits             the locked ``bta_eco.limits.toml``; CI runs  README. Release 1.2's record and CI split:
+     file of its own name; CI cannot take the              the ECO's routing only if it fits in about   not yet covered.
+     ECO's detailed route on top of the base               30 minutes.
+     flow.
 ==== ============================================ ======== ============================================ ============================================
 
 3 Open points

@@ -7,7 +7,9 @@
 For each sign-off run folder, reads the window layouts that the DRC step
 cut (drc/window*.gds) and its marker list (drc/violations.txt), and prints
 the windows drawn, how many of them no earlier folder covered, the windows
-covered so far, and the markers by rule. Needs the klayout module.
+covered so far, and the markers by rule. The last lines give the number of
+folders in a row at the end that added no window, and the windows that no
+folder covered. Needs the klayout module.
 
 A window is located by the clipped shapes of its layout: the median centre
 of the bounding boxes of the layers whose shapes span about one window
@@ -62,6 +64,7 @@ def main():
           f"{pitch_x:.3f} x {pitch_y:.3f} um")
     covered = set()
     failed = False
+    idle = 0
     for folder in sys.argv[3:]:
         files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         places = []
@@ -78,6 +81,7 @@ def main():
             failed = True
         new = set(places) - covered
         covered |= set(places)
+        idle = 0 if new else idle + 1
         markers = collections.Counter()
         violations = os.path.join(folder, "drc", "violations.txt")
         if not os.path.isfile(violations):
@@ -100,6 +104,12 @@ def main():
               f"{sum(markers.values())} markers in {len(markers)} rules")
         for rule, count in sorted(markers.items()):
             print(f"    {rule:<20} {count}")
+    print(f"draws in a row at the end that added no window: {idle}")
+    unchecked = sorted((column, row) for column in range(columns) for row in range(rows)
+                       if (column, row) not in covered)
+    print(f"windows never checked: {len(unchecked)} (column, row from the lower left)")
+    for start in range(0, len(unchecked), 12):
+        print("    " + " ".join(f"{column},{row}" for column, row in unchecked[start:start + 12]))
     return 1 if failed else 0
 
 
