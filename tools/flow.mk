@@ -5,6 +5,7 @@
 include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
+include tools/spares.mk
 include tools/handoff.mk
 include tools/bench.mk
 include tools/dft.mk

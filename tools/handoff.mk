@@ -15,6 +15,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_DFM     := dfm/setup.tcl dfm/common.tcl dfm/dfm_count.tcl dfm/dfm_counts.log
 HANDOFF_VIEWS   := bta.gds bta.odb bta.lef bta.v bta_func.sdc bta_shift.sdc bta.chains bta.pins \
+                   bta.spares bta_spares.rpt \
                    $(foreach corner,$(HANDOFF_CORNERS),bta_$(corner).lib bta_port_hold_$(corner).rpt) \
                    $(HANDOFF_DFM)
 HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(foreach check,setup hold,\
@@ -66,6 +67,17 @@ $(HANDOFF_DIR)/dfm/dfm_counts.log: $(PNR_DIR)/final.odb scripts/dfm_count.tcl fl
 	set -o pipefail; DFM_DB=$(PNR_DIR)/final.odb $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 \
 	    | grep -v '^\[INFO\|^read \|^generated-by' > $@.part
 	mv $@.part $@
+
+# The spare cells for the next ECO: the report on the routed database and
+# the list of spares with their places, kept only if the report passed.
+$(HANDOFF_DIR)/bta.spares $(HANDOFF_DIR)/bta_spares.rpt &: $(PNR_DIR)/final.odb scripts/spare_report.tcl flow/common.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_DIR)/bta.spares $(HANDOFF_DIR)/bta_spares.rpt
+	set -o pipefail; SPARE_DB=$(PNR_DIR)/final.odb SPARE_LIST=$(HANDOFF_DIR)/bta.spares.part SPARE_STAGE=final \
+	    $(LAYPNR) -exit scripts/spare_report.tcl 2>&1 | grep -v '^\[INFO\|^read \|^generated-by' \
+	    > $(HANDOFF_DIR)/bta_spares.rpt.part
+	mv $(HANDOFF_DIR)/bta.spares.part $(HANDOFF_DIR)/bta.spares
+	mv $(HANDOFF_DIR)/bta_spares.rpt.part $(HANDOFF_DIR)/bta_spares.rpt
 
 # ============================================================================
 # Views written from the routed database
@@ -127,7 +139,8 @@ check-handoff-views: handoff-views $(PNR_DIR)/final.def
 	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) $(PNR_DIR)/final.def
 
 # The check must fail on a hand-off whose abstract has lost its first pin
-# (clk), and on nothing else. The other files are links to the real ones.
+# (clk) and whose fast-corner port hold report has node_tag missing hold, and
+# on nothing else. The other files are links to the real ones.
 check-bad-handoff: handoff-views $(PNR_DIR)/final.def
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/dfm
 	@for file in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$file; done
@@ -135,12 +148,16 @@ check-bad-handoff: handoff-views $(PNR_DIR)/final.def
 	@awk '/^  PIN / && !done { skip = 1; name = $$2 } !skip { print } \
 	    skip && $$1 == "END" && $$2 == name { skip = 0; done = 1 }' \
 	    $(HANDOFF_DIR)/bta.lef > $(HANDOFF_BAD)/bta.lef
+	@rm $(HANDOFF_BAD)/bta_port_hold_ff.rpt
+	@awk '$$1 == "node_tag" { printf "%-12s %6s %10.2f %10.2f  %s %s %s\n", $$1, $$2, -9.71, 9.71, $$5, $$6, $$7; next } \
+	    { print }' $(HANDOFF_DIR)/bta_port_hold_ff.rpt > $(HANDOFF_BAD)/bta_port_hold_ff.rpt
 	@if $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_BAD) $(PNR_DIR)/final.def \
 	    > $(HANDOFF_BAD)/check.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/check.log; echo "check_handoff passed an abstract without clk" >&2; exit 1; fi
 	@grep -E '^MISS|FAILED' $(HANDOFF_BAD)/check.log
-	@test "$$(grep -c '^MISS' $(HANDOFF_BAD)/check.log)" -eq 1
+	@test "$$(grep -c '^MISS' $(HANDOFF_BAD)/check.log)" -eq 2
 	@grep -qF 'MISS  bta.lef: no PIN for 1 port(s): clk' $(HANDOFF_BAD)/check.log
+	@grep -qF 'MISS  bta_port_hold_ff.rpt: group node_tag misses hold by 9.71 ps' $(HANDOFF_BAD)/check.log
 
 # The sign-off part of a package built from the case in
 # tests/cases/handoff_signoff: a run that failed, on another GDS, with a

@@ -47,10 +47,12 @@ $(eval $(call pnr_stage,pins,pins,macros,$(PNR_PINS)))
 $(eval $(call pnr_stage,pdn,pdn,pins,))
 $(eval $(call pnr_stage,scan_swap,scan_swap,pdn,))
 $(eval $(call pnr_stage,global_place,place,scan_swap,))
-$(eval $(call pnr_stage,scan_stitch,scan_stitch,global_place,))
+$(eval $(call pnr_stage,spares,spares,global_place,))
+$(eval $(call pnr_stage,scan_stitch,scan_stitch,spares,))
 $(eval $(call pnr_stage,place,place_repair,scan_stitch,))
 $(eval $(call pnr_stage,cts,cts,place,flow/corners.tcl))
-$(eval $(call pnr_stage,groute,groute,cts,flow/corners.tcl))
+$(eval $(call pnr_stage,input_hold,input_hold,cts,flow/corners.tcl flow/port_drivers.tcl))
+$(eval $(call pnr_stage,groute,groute,input_hold,flow/corners.tcl))
 $(eval $(call pnr_stage,route,droute,groute,flow/corners.tcl))
 $(eval $(call pnr_stage,final,eco,route,flow/corners.tcl))
 
@@ -213,7 +215,8 @@ clock-report-listed: $(PNR_DIR)/final.odb
 	else exit 1; fi
 
 # The clock report must fail on a tree with one SRAM clock taken from the
-# root, ahead of the root delay.
+# root, ahead of the root delay, and on one with a spare flop behind a
+# clock gate.
 check-bad-clock: $(PNR_DIR)/cts.odb
 	set -o pipefail; $(LAYPNR) -exit flow/bad_clock_input.tcl 2>&1 | tee $(PNR_DIR)/bad_clock_input.log
 	@if CLOCK_DB=$(PNR_DIR)/bad/clock_fault.odb CLOCK_CORNER=ss $(LAYPNR) -exit scripts/clock_report.tcl \
@@ -221,6 +224,10 @@ check-bad-clock: $(PNR_DIR)/cts.odb
 	    echo "clock_report passed a tree with an SRAM on the root" >&2; exit 1; fi
 	@sed -n '/^clock sinks/,$$p' $(PNR_DIR)/bad/clock_report.log
 	@grep -F 'CLOCK REPORT FAILED' $(PNR_DIR)/bad/clock_report.log
+	@if CLOCK_DB=$(PNR_DIR)/bad/spare_gated.odb CLOCK_CORNER=ss $(LAYPNR) -exit scripts/clock_report.tcl \
+	    > $(PNR_DIR)/bad/clock_report_spare.log 2>&1; then \
+	    echo "clock_report passed a spare flop behind a clock gate" >&2; exit 1; fi
+	@grep -F 'clock gated on the way' $(PNR_DIR)/bad/clock_report_spare.log
 
 # Each check must fail on its faulty input: a DEF with one south pin moved
 # out of order, and a database with a shape on a reserved track and a padded
