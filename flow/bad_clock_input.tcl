@@ -14,14 +14,17 @@ if {$buffer eq "NULL"} {
 }
 $buffer setDoNotTouch 0
 set input [$buffer findITerm A]
+set feed [$input getNet]
 $input disconnect
 $input connect [[[block] findBTerm clk] getNet]
 
 file mkdir [file join $pnr_dir bad]
 write_db [file join $pnr_dir bad clock_fault.odb]
+$input disconnect
+$input connect $feed
 
-# A second copy with one spare flop clocked behind a clock gate.
-open_database [stage_file cts odb]
+# A second copy, with the SRAM clock restored and one spare flop clocked
+# behind a clock gate.
 set spare ""
 foreach inst [[block] getInsts] {
     if {[string match spare_*_sdff [$inst getName]]} {

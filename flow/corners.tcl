@@ -230,8 +230,8 @@ proc slack_figures {corners} {
 # 1 um of one buffer; moving the buffers at both ends of the run 4 um away
 # from the SRAM cleared it. A jog that is still there after the move to its
 # far end therefore moves the cells at both ends of its run together, 4 um
-# one way, then the other, then 8 um. Each round takes new global routes for
-# the nets it touches. The allowance is the DFM script's (0.5 um within
+# one way, then the other, then 8 um. A round takes one jog of each net, and
+# new global routes for the nets it touches. The allowance is the DFM script's (0.5 um within
 # 0.2 um of a pin).
 proc trunk_misses {} {
     set misses {}
@@ -307,9 +307,14 @@ proc repair_trunk_layers {drc_file} {
             break
         }
         set rerouted {}
+        set handled [dict create]
         global_route -start_incremental
         foreach miss $misses {
             lassign $miss net x_low y_low x_high y_high
+            if {[dict exists $handled [$net getName]]} {
+                continue
+            }
+            dict set handled [$net getName] 1
             set centre_x [expr {($x_low + $x_high) / 2}]
             set centre_y [expr {($y_low + $y_high) / 2}]
             set nearest ""

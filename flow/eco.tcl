@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 set corners {ss ff}
-open_stage_corners route $corners
+open_stage_corners input_hold_route $corners
 set rules_file [file join $platform_dir rcx_patterns.rules]
 set_extraction_rules_file $rules_file
 extract_parasitics -for_timing -ext_model_file $rules_file
