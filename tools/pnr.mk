@@ -54,7 +54,8 @@ $(eval $(call pnr_stage,cts,cts,place,flow/corners.tcl))
 $(eval $(call pnr_stage,input_hold,input_hold,cts,flow/corners.tcl flow/port_drivers.tcl))
 $(eval $(call pnr_stage,groute,groute,input_hold,flow/corners.tcl))
 $(eval $(call pnr_stage,route,droute,groute,flow/corners.tcl))
-$(eval $(call pnr_stage,final,eco,route,flow/corners.tcl))
+$(eval $(call pnr_stage,input_hold_route,input_hold_route,route,flow/corners.tcl flow/port_drivers.tcl))
+$(eval $(call pnr_stage,final,eco,input_hold_route,flow/corners.tcl))
 
 # Outline, macros, pins and power grid.
 floorplan: $(PNR_DIR)/pdn.odb
