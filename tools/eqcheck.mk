@@ -29,7 +29,9 @@ eqcheck: $(NETLIST) $(SYNTH_DIR)/bta.v
 
 # The synthesized netlist of today's RTL against the RTL of release 1.0, read
 # from its commit: the edits of release 1.1 change no function. The proof is
-# eqcheck's, with the same hints and settings as every other netlist.
+# eqcheck's, with the same hints and settings as every other netlist. The
+# script is called directly, because the eqcheck rule would synthesize the
+# netlist again from the file list that it is given.
 RELEASE_1_0     := 98a333c
 RELEASE_1_0_DIR := $(BUILD)/release-1.0
 
@@ -42,5 +44,5 @@ equivalence-release-1.0: $(SYNTH_DIR)/bta.v
 	mkdir -p $(RELEASE_1_0_DIR)
 	git archive $(RELEASE_1_0) rtl | tar -x -C $(RELEASE_1_0_DIR)
 	sed 's@^rtl/@$(RELEASE_1_0_DIR)/rtl/@' $(RELEASE_1_0_DIR)/rtl/bta.f > $(RELEASE_1_0_DIR)/bta.f
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(SYNTH_DIR)/bta.v SYNTH_LIST=$(RELEASE_1_0_DIR)/bta.f \
-	    EQCHECK_DIR=$(BUILD)/eqcheck/release-1.0
+	tools/eqcheck.sh $(SYNTH_DIR)/bta.v $(SYNTH_DIR)/stages $(RELEASE_1_0_DIR)/bta.f $(BUILD)/eqcheck/release-1.0 \
+	    $(EQCHECK_WALL) $(EQCHECK_LIBERTY)
