@@ -11,7 +11,9 @@ Seiana-BTA ray box-test array: run records
 
 Every run below was made at full size (18 macros) at 689.6 ps, with the row
 count that the table gives: r01 to r07 at two rows, which missed the planned
-size, and r08 on at one row, the value in range nearest it.
+size, and r08 on at one row, the value in range nearest it. r13 on are
+release 1.1, with 1,337 spare cells, which every cell count and area from
+r13 on includes.
 Timing is setup at SS 0.63 V 100 C in ``func``, with the 5% derates and the
 20 ps setup uncertainty of the constraints. Placement rows use parasitics
 estimated from placement, routed rows the router's own extraction at SS and
@@ -43,6 +45,8 @@ r10   1    bd8b7c1   sign-off    stopped  n/a      n/a   n/a      n/a   n/a     
 r11   1    ae899d0   routed      +12.9    0        +6.6  0        0     13,622     69,057, 91,605
 r11   1    ae899d0   sign-off    +18.0    0        +5.8  n/a      pass  13,449     69,039, 85,671
 r12   1    98a333c   release     +18.0    0        +5.8  n/a      pass  13,449     69,039, 85,671
+r13   1    18f1694   routed      +8.3     0        +4.2  0        0     13,828     69,057, 93,133
+r13   1    18f1694   sign-off    +13.7    0        +3.3  n/a      pass  13,655     69,039, 87,199
 ===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
 Area is the synthesized standard-cell area, and for r04 to r07 and r09 to
@@ -65,8 +69,9 @@ GDS*, *Seiana-BTA run r05: power grid, port buffers, ECO*, *Seiana-BTA run
 r06: output port buffers, sign-off*, *Seiana-BTA run r07: SRAM clock feeds,
 clock skew*, *Seiana-BTA run r08: one ray row, macro arrangements* and
 *Seiana-BTA runs r09 to r11: one-row routing, ECO stage, sign-off*,
-*Seiana-BTA run r11: DRC on three further window draws* and *Seiana-BTA
-run r12: release 1.0 sign-off*. r12 rebuilt the layout of r11 from a clean
+*Seiana-BTA run r11: DRC on three further window draws*, *Seiana-BTA
+run r12: release 1.0 sign-off* and, for release 1.1, *Seiana-BTA run r13:
+spare cells and input hold*. r12 rebuilt the layout of r11 from a clean
 clone, with the same routed DEF, and ran the command with its release bars. r07
 starts from the placement of r06, and r09 from that of r08. The sign-off command keeps the
 main figures of the last recorded whole run in ``runs/signoff.csv``, which
