@@ -49,6 +49,10 @@ File                       Content                                          Made
 ``bta.chains``             33 scan chains with clock, length and flops in   ``bta.cts.chains``, copied
                            shift order
 ``bta.pins``               edge and order of every signal pin               ``flow/bta.pins``, copied
+``bta.spares``             every spare cell with its master, cluster, place ``final.odb``
+                           and orientation, for the next ECO (section 9)
+``bta_spares.rpt``         the spare report: clusters, cells by master,     ``final.odb``
+                           shares and reach, and its checks
 ``dfm/``                   the setup script that derives the three          ``flow/``, ``scripts/``,
                            manufacturability rules from the kit, the        and a count on
                            procedures that apply them, the counting script  ``final.odb``
@@ -147,8 +151,9 @@ timing views              ``cell (bta)`` with a pin of the port's direction
                           ``nom_voltage``, and at least one output with an arc
                           from a clock pin
 port hold                 each corner's report has a line for each of the 16
-                          input groups, and its requirement is the negative
-                          slack
+                          input groups, and no slack is negative
+spare cells               the spare report passed, and the list holds as many
+                          spares as it counts
 DFM counts                the five counts of the script are present and zero,
                           and the script passed
 sign-off run              verdict PASS, no check left unrun, and the run's
@@ -163,8 +168,9 @@ SPEF                      each file names ``bta`` as its design
 ========================= =====================================================
 
 Two cases show that the check fails. ``make check-bad-handoff`` gives it a
-package whose abstract has lost its first pin (``clk``): it must fail with
-that one miss. ``make check-bad-handoff-signoff`` gives it the sign-off part
+package whose abstract has lost its first pin (``clk``) and whose fast-corner
+port hold report has ``node_tag`` at -9.71 ps: it must fail with those two
+misses. ``make check-bad-handoff-signoff`` gives it the sign-off part
 of a failed run (*Hand-off check case: a failed sign-off run*): it must
 report the verdict, the GDS and DEF of another layout, a violated setup
 path, a padding count of one with the count script failed, and a drop of
@@ -230,51 +236,51 @@ between the port registers' clocks was 10.6 ps.
 2.3 Input hold without the driver
 ---------------------------------
 
-With an ideal input transition (no driving cell) and the minimum input
-delay of zero, hold is not met at every input. The block publishes the
-hold requirement of each input group rather than meeting it inside: the
-shortfall is at most 9.7 ps at FF, which any top path covers with its
-launching register's clock-to-output and its driver (the constraints'
-driver alone restores a positive slack), while meeting it inside would put
-delay cells on up to 272 inputs in the south pin channel, where the pins
-stand at 0.240 um. Each timing view holds the hold constraint of every
-input pin against its clock, so the top's timing checks it.
+Hold is met at every input with an ideal input transition (no driving cell)
+and the minimum input delay of zero, at every corner, so the top may drive
+an input straight from its register. Two flow stages put a buffer in front
+of each input register that needs one, after the tree and again on the
+routing (142 BUFx2 in run r13, 60 of them in the south 12 um of the core).
+Release 1.0 published this requirement for the top instead (``node_tag``
+9.7 ps and ``ray_data`` 2.0 ps at FF); the buffers cost no setup on those
+ports (+115.0 ps from ``node_tag`` and +89.6 ps from ``ray_data`` at SS,
+against +98.4 and +73.6 ps in release 1.0). Each timing view holds the hold
+constraint of every input pin against its clock, so the top's timing
+checks it.
 
 The table gives each group's worst hold slack from ``bta_port_hold_*.rpt`` of
-run r11. A negative slack, in bold, is the delay that the top must add
-after the clock edge at the mean arrival.
+run r13, timed on the routed layout with no driver.
 
 ============== ===== ========== ========== ==========
 Group          Ports SS (ps)    TT (ps)    FF (ps)
 ============== ===== ========== ========== ==========
-``node_valid`` 1     56.87      36.35      24.72
-``node_group`` 5     18.97      8.76       0.32
-``node_tag``   16    4.31       **-4.00**  **-9.71**
-``node_data``  512   27.32      11.91      2.01
-``ray_valid``  1     62.45      40.12      28.74
-``ray_slot``   10    29.82      13.98      3.42
-``ray_data``   256   12.02      3.65       **-1.99**
-``tmax_valid`` 1     43.99      25.00      12.99
-``tmax_slot``  10    31.40      15.92      2.40
-``tmax_data``  64    37.28      19.25      6.22
-``res_credit`` 1     67.86      37.52      21.59
-``reg_req``    1     27.18      14.60      5.53
-``reg_write``  1     20.57      10.59      2.42
-``reg_addr``   4     20.47      10.57      2.44
-``reg_wdata``  32    25.13      14.07      5.19
-``scan_in``    33    18.59      9.86       5.01
+``node_valid`` 1     78.61      52.74      43.18
+``node_group`` 5     23.73      12.95      13.04
+``node_tag``   16    16.40      8.21       10.32
+``node_data``  512   31.33      13.32      12.74
+``ray_valid``  1     58.29      39.48      33.41
+``ray_slot``   10    11.59      10.19      11.73
+``ray_data``   256   1.74       4.59       10.13
+``tmax_valid`` 1     38.02      21.17      17.78
+``tmax_slot``  10    30.94      18.15      15.20
+``tmax_data``  64    24.47      13.98      11.20
+``res_credit`` 1     55.68      32.03      25.85
+``reg_req``    1     40.28      23.90      12.53
+``reg_write``  1     36.69      21.74      10.83
+``reg_addr``   4     36.15      21.33      10.50
+``reg_wdata``  32    30.06      17.55      7.85
+``scan_in``    33    17.94      9.51       9.31
 ============== ===== ========== ========== ==========
 
-So ``node_tag`` needs 4.0 ps at TT and 9.7 ps at FF, and ``ray_data`` 2.0 ps
-at FF, of delay outside the block. The other six inputs (the two clocks, the
-two resets, ``scan_en`` and ``test_mode``) have no hold check in the
-functional mode: the resets are taken through synchronizers and have a hold
-false path, and the two test pins are held by case analysis.
+The other six inputs (the two clocks, the two resets, ``scan_en`` and
+``test_mode``) have no hold check in the functional mode: the resets are
+taken through synchronizers and have a hold false path, and the two test
+pins are held by case analysis.
 
 The sessions that write the views report the block's worst slacks without
-the driver: setup +12.9, +140.9 and +191.1 ps, and hold +4.3, -4.0 and
--9.7 ps, at SS, TT and FF (run r11); each worst hold path starts at
-``node_tag``.
+the driver: setup +8.3, +142.2 and +177.9 ps, and hold +1.7, +4.6 and
++4.2 ps, at SS, TT and FF (run r13); the worst hold paths at TT and FF are
+inside the block.
 
 3 Pins
 ======
@@ -316,10 +322,10 @@ it, so the kit's own rules still apply. The counting script
 the project's root, as it sources the flow's procedures.
 
 =============================================== ============ ====================
-Rule                                            Count, r11   Scope
+Rule                                            Count, r13   Scope
 =============================================== ============ ====================
-clock trunk wire off M5 and M6                  0            567 trunk nets
-padding violations (one site each side of scan  0            37,892 padded cells
+clock trunk wire off M5 and M6                  0            646 trunk nets
+padding violations (one site each side of scan  0            38,111 padded cells
 flops and cells of five or more signal pins)
 block shapes on reserved M6 and M7 tracks       0            696 M6 and 1,207 M7
                                                              tracks
@@ -335,7 +341,8 @@ open (section 1.2).
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 100 MHz; in the functional mode both are 0. The block has full scan: 33
-chains of 17,376 flops in all, 42 to 542 flops each. Chains 0 to 31 are on
+chains of 17,466 flops in all, 43 to 545 flops each, the 90 spare flops
+included. Chains 0 to 31 are on
 ``clk`` and chain 32 on ``clk_reg``; chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. The chains invert, because the kit's scan flop has only an
 inverted output, so a chain of odd length inverts the shifted data.
@@ -369,3 +376,32 @@ at most, and 64 cycles per node of 32 rays. The default 16 credits
 cycles of the ``res_valid`` it answers (*Seiana-BTA ray box-test array:
 interface*, section 4.2). The latency from acceptance of a node to the
 result of its lane k is 28 + 2k cycles on an idle block.
+
+9 Spare cells
+=============
+
+The block holds spare cells so that a fault found after the base layers
+are made can be mended in metal only, in every instance of the block. 89
+clusters stand on a grid of about 20 um over the standard-cell area, the
+channels between the macro columns included, and every standard cell lies
+within 14.51 um of a cluster's centre (run r13). Each cluster holds a
+TIELOx1, INVx4, BUFx4, NAND2x2, NOR2x2, AND2x4, OR2x4, XOR2x2, AO21x2,
+OA21x2, AOI21x1, OAI21x1, AO22x2, AOI22x1 and SDFHx2, all LVT; one more
+SDFHx2 with its own tie cell stands at the register block on ``clk_reg``.
+That is 1,337 cells, 1.53% of the routed cells and 1.34% of their area,
+and they are counted in every cell count and in the SLVT share.
+
+Every spare input is tied low through its cluster's tie cell, and every
+logic spare's output is open. The spare flops hang on the ungated tree of
+their clock as free sinks (section 2.1 counts them), with scan enable
+connected and only their data input tied, and they are links of the scan
+chains. The cells are fixed, and the logic spares, ties and tie nets are
+kept from every repair. ``bta.spares`` gives each spare's name, master,
+cluster and place, and ``bta_spares.rpt`` the report that checked them.
+
+A metal-only change uses spares and tie cells alone: it reconnects their
+pins and reroutes signal wires and vias, and adds, removes, moves and
+resizes no cell. A leg longer than about one cluster pitch takes the
+buffers of the clusters on its way as repeaters, to stay within the
+library's transition limit.
+
