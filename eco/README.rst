@@ -1,0 +1,169 @@
+==================================================
+Seiana-BTA ray box-test array: release 1.2 change
+==================================================
+
+.. ---------------------------------------------------------------------------
+.. README.rst    Release 1.2 idle change as patches to 1.1
+.. ---------------------------------------------------------------------------
+
+1 Change
+========
+
+Release 1.2 of ``bta`` changes one function. Bit 7 of STATUS (address 1),
+idle, is set only when no accepted ray load or tmax update waits for its
+bank, in addition to the conditions of release 1.1 (node queue empty, no node
+in progress, no result pending). A write waits in the pin registers, in a
+channel register or in a bank's write queue until the bank is granted to it.
+Every other register, port and result is as in release 1.1.
+
+In release 1.1 idle does not look at the writes. It is right only while a
+register access takes longer than the write backlog needs to drain, which
+holds at 1.45 GHz. The two clocks are asynchronous and the specification
+sets no lowest core clock, and below about 0.9 GHz a STATUS read can return
+idle while accepted writes still wait.
+
+Release 1.1 stays as it is, so that its database is rebuilt from its own RTL.
+Release 1.2 is kept as patches to a copy, and its layout is to be made by a
+change in metal only on the spare cells of the 1.1 layout.
+
+2 Design
+========
+
+The ray store ORs the flops that hold accepted writes not yet granted into
+one new signal, ``writes_waiting``, and the register block gates idle with
+it where ``status_idle`` enters the read mux::
+
+  ADDR_STATUS: read_value = {24'd0, status_idle & ~writes_waiting, status_occupancy};
+
+No flop is added, so the change needs combinational spare cells only. The
+OR takes the registers below, 18 flops in all.
+
+================================================ ===== =========================
+Register                                         Flops Holds
+================================================ ===== =========================
+``u_ray_store.load_valid_q``                     1     ray load at the pins
+``u_ray_store.update_valid_q``                   1     tmax update at the pins
+``u_ray_store.g_channel[c].held_load_valid_q``   2     ray load in channel c
+``u_ray_store.g_channel[c].held_update_valid_q`` 2     tmax update in channel c
+``u_ray_store.g_bank[b].count_q[2:0]``           12    entries of bank b's queue
+                                                       not yet granted
+================================================ ===== =========================
+
+The synthesized netlist of release 1.1 keeps these names, one flop a bit,
+such as ``u_ray_store.g_bank[0].count_q[0]$_DFF_P_``. Each is a flop with
+an inverted output only, and no net of that netlist carries a queue's
+not-empty flag alone, so the OR is built anew from the 18 inverted outputs.
+
+A write leaves the OR in the cycle after its grant, which is its macro write
+cycle. The macro takes it on the edge that captures a read value formed in
+that cycle, so a STATUS read that returns idle leaves no accepted write
+outside the ray-state memories.
+
+Bit 7 of the read word is also bit 7 of each conflict counter (CONFLICTS0
+to 3). The gate therefore sits on the STATUS arm of the read mux. A gate on
+bit 7 of the read word as a whole would read a count of 200 as 72 while
+writes wait. The read value is still formed on ``clk`` and held in the core's
+hold register, and no ``clk_reg`` flop gains logic, so the crossing is as in
+release 1.1.
+
+3 Patches
+=========
+
+The patches are unified diffs against the release 1.1 files, applied with
+``-p1`` from the repository root. They apply in the order of the table, and
+each must apply exactly, with no fuzz and no offset.
+
+===== =============== ========================================================
+Order File            Content
+===== =============== ========================================================
+1     ``rtl.patch``   ``bta_ray_store.v`` (``writes_waiting``),
+                      ``bta_regs.v`` (the gate), ``bta.v`` (the net)
+2     ``doc.patch``   the STATUS row and the definition of idle in the
+                      interface, the writes-waiting signal in the plan
+3     ``model.patch`` none, because neither the reference model nor the
+                      bench's model holds STATUS
+4     ``tb.patch``    the testbench cases of the change
+===== =============== ========================================================
+
+The interface changes are in *Seiana-BTA ray box-test array: interface*,
+section 6.2, and the plan's are in *Seiana-BTA ray box-test array: design
+plan*, section 5.
+
+4 Building and checking
+=======================
+
+Each target below builds under ``build/eco``. The targets share the patched
+copy, so they are run one after another or from one make command.
+
+=================== ==========================================================
+Target              Result
+=================== ==========================================================
+``eco-src``         fresh copy of ``rtl``, ``tb``, ``model``, ``doc`` and
+                    ``macros`` in ``build/eco/src`` with every patch applied,
+                    and its file list ``build/eco/src/bta.f``
+``eco-bench``       the runs of ``ECO_BENCH_RUNS`` on the patched copy, each
+                    ending with ``BENCH PASS``, logs in ``build/eco/bench``
+``eco-bench-base``  the runs of ``ECO_TB_RUNS`` on release 1.1 with the
+                    testbench patch alone (``build/eco/base``), each ending
+                    with the bench's own failure verdict
+``eco-synth``       synthesis of the patched copy in ``build/eco/synth``,
+                    with no warning that the release 1.1 synthesis lacks
+``eco-equivalence`` equivalence of that netlist to the patched RTL
+=================== ==========================================================
+
+A run is written as its plusargs joined without spaces, such as
+``test=resets+seed=1``, and runs at 1.45 GHz unless it names its own
+``period_ns``. ``ECO_BENCH_RUNS`` holds the workload, ordering and register
+runs and the runs of ``ECO_TB_RUNS``, which names the runs that the testbench
+patch adds. A new run that fails on release 1.1 and passes on the patched
+copy shows the change. ``eco-bench-base`` fails when ``ECO_TB_RUNS`` is empty
+or ``tb.patch`` is missing, and a run that passes, does not build or stops
+on the watchdog does not count as shown to fail.
+
+5 Results
+=========
+
+The results below come from the patches of this folder on release 1.1.
+
+======================== =====================================================
+Check                    Result
+======================== =====================================================
+``eco-src``              both patches apply exactly
+``eco-bench``            workload (64 cycles per node), ordering,
+                         registers, idle and counters pass. The 12 runs of
+                         the sign-off bench set pass too, with
+                         ``ECO_BENCH_RUNS`` set to them.
+``eco-synth``            69,108 standard cells against 69,039 in release
+                         1.1, 69 more. The one warning, 131 clock gates of a
+                         barred cell, is also in 1.1.
+``eco-equivalence``      equivalent
+patched netlist against  not equivalent, with the difference at
+the 1.1 RTL              ``reg_rdata[7]``
+``eco-bench-base``       idle fails on release 1.1 with 57 errors and
+                         counters with 17, each a STATUS read of idle while
+                         accepted writes surely wait
+======================== =====================================================
+
+The cone of the STATUS bit's hold flop grows from 21 to 32 cells and takes
+in the 18 flops of section 2, so the change itself costs about 11 cells. The
+synthesis of release 1.1 repeats bit for bit, and the other 58 cells come
+from a different mapping of the whole block that the changed input leads
+to. Its estimated clock margin is 1 ps against 3 ps in release 1.1. The
+netlist serves only as the reference of the equivalence proofs, since the
+layout of release 1.2 comes from the change on the spare cells.
+
+The make targets were seen to fail on a hunk that does not apply, a hunk
+that lands at an offset, an unknown patch, a missing ``rtl.patch``, an empty
+``ECO_TB_RUNS``, a new run that passes on release 1.1 and a bench that does
+not build.
+
+6 Open points
+=============
+
+- A gate on bit 7 of the whole read word, in place of the STATUS arm,
+  passes the registers, conflicts, flood and both random runs. Only the
+  counters run, which reads a conflict counter above 127 while writes
+  wait, fails on it.
+- The timing of the OR across the block, from the edge channels and the
+  south pins to the register block, is judged on the layout of the change,
+  not here. The change is not yet made on the layout.
