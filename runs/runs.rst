@@ -47,6 +47,7 @@ r11   1    ae899d0   sign-off    +18.0    0        +5.8  n/a      pass  13,449  
 r12   1    98a333c   release     +18.0    0        +5.8  n/a      pass  13,449     69,039, 85,671
 r13   1    18f1694   routed      +8.3     0        +4.2  0        0     13,828     69,057, 93,133
 r13   1    18f1694   sign-off    +13.7    0        +3.3  n/a      pass  13,655     69,039, 87,199
+r15   1    69b8cea   release     +13.7    0        +3.3  n/a      pass  13,655     69,039, 87,199
 ===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
 Area is the synthesized standard-cell area, and for r04 to r07 and r09 to
@@ -71,7 +72,9 @@ clock skew*, *Seiana-BTA run r08: one ray row, macro arrangements* and
 *Seiana-BTA runs r09 to r11: one-row routing, ECO stage, sign-off*,
 *Seiana-BTA run r11: DRC on three further window draws*, *Seiana-BTA
 run r12: release 1.0 sign-off* and, for release 1.1, *Seiana-BTA run r13:
-spare cells and input hold*. r12 rebuilt the layout of r11 from a clean
+spare cells and input hold*, *Seiana-BTA run r14: DRC draws on the release
+1.1 layout* and *Seiana-BTA run r15: release 1.1 sign-off*. r15 rebuilt the
+layout of r13 from a clean clone, with the same routed DEF. r12 rebuilt the layout of r11 from a clean
 clone, with the same routed DEF, and ran the command with its release bars. r07
 starts from the placement of r06, and r09 from that of r08. The sign-off command keeps the
 main figures of the last recorded whole run in ``runs/signoff.csv``, which
