@@ -8,11 +8,11 @@ Seiana-BTA ray box-test array: integration notes
 
 ``bta`` is handed over as one hard macro of 231.660 x 178.200 um with its
 signal pins on M5 and its supply pins on M9. These notes give the top what
-it needs to place, route, time and power the block. Figures name the run
-that made them (``runs/runs.rst``); run r12, the release run, rebuilt the
-layout of r11 with the same routed DEF and package views and gave the same
-sign-off figures. Figures of the macros' paths and power
-rest on their typical-only views and are estimates.
+it needs to place, route, time and power the block, release 1.1. Figures
+name the run that made them (``runs/runs.rst``): run r13 made the layout of
+release 1.1 and its record sign-off run, and r15, the release run, rebuilt
+that layout from a clean clone. Figures of the macros' paths and power rest
+on their typical-only views and are estimates.
 
 1 Hand-off package
 ==================
@@ -75,10 +75,10 @@ resistances and capacitances; each is named for the corner that the sign-off
 run timed with it.
 
 ``make check-spef`` reads ``bta.v`` with each SPEF in OpenSTA, as the top
-will. In the package of run r11 each corner leaves 106 drivers without
+will. In the package of run r13 each corner leaves 1,263 drivers without
 parasitics, and each of them drives nothing: the 29 input ports
-``reg_wdata[31:3]``, which the register map does not use, and 77 spare outputs
-of adder cells. The check fails if any driver with a load lacks parasitics,
+``reg_wdata[31:3]``, which the register map does not use, the 1,157 open
+outputs of the logic spares, and 77 spare outputs of adder cells. The check fails if any driver with a load lacks parasitics,
 and does so on a SPEF that annotates one net (``make check-bad-spef``).
 
 1.2 Abstract
@@ -91,7 +91,7 @@ die, except the reserved tracks of M6 and M7 (section 5). On those two layers
 the blockage leaves each reserved track open over its wire width and one
 minimum spacing on either side, which is 0.096 um for both layers. A wire of
 the layer's own width on a reserved track then keeps the minimum spacing to
-the block's metal. In the package of run r11 the abstract leaves all 696
+the block's metal. In the package of run r13 the abstract leaves all 696
 reserved M6 tracks and all 1,207 reserved M7 tracks open, and the DFM count
 finds no block shape on any of them.
 
@@ -187,15 +187,16 @@ north centre and are asynchronous; no path between them needs balancing at
 the top. Both run at 100 MHz in scan shift.
 
 The mean insertion delay from each clock pin to the block's sinks, and the
-skew over all sinks of ``clk`` with the macros, are given below for run r11
-on the sign-off run's extraction (``make clock-report-signoff``).
+skew over all sinks of ``clk`` with the macros and the spare flops, are
+given below for run r13 on the sign-off run's extraction (``make
+clock-report-signoff``).
 
 ====== ================= ===================== ============
 Corner ``clk`` mean (ps) ``clk_reg`` mean (ps) ``clk`` skew
 ====== ================= ===================== ============
-SS     381.1             380.2                 32.0 ps
-TT     278.9             275.3                 25.8 ps
-FF     220.6             214.2                 22.3 ps
+SS     379.3             380.5                 38.3 ps
+TT     277.3             275.6                 30.4 ps
+FF     219.2             214.6                 26.4 ps
 ====== ================= ===================== ============
 
 The specification asks for 380 ps of insertion delay so that the block
@@ -229,9 +230,9 @@ scan chain 32                 ``clk_reg``     2.5 ns / 0 ns           2.5 ns / 0
 The constraints assume a ``BUFx2_ASAP7_75t_R`` driving each input and a
 4 fF load on every input and output; 20 ps of setup and 8 ps of hold
 uncertainty; and 5% of on-chip variation on cells and nets (10% on the
-macros). With those, the sign-off run r11 met setup with +18.0 ps at SS and
-hold with +5.8 ps at FF over all paths, the inputs included, and the skew
-between the port registers' clocks was 10.6 ps.
+macros). With those, the sign-off run r13 met setup with +13.7 ps at SS and
+hold with +3.3 ps at FF over all paths, the inputs included, and the skew
+between the port registers' clocks was 10.2 ps.
 
 2.3 Input hold without the driver
 ---------------------------------
@@ -305,11 +306,11 @@ of its own on the same tracks.
 
 The specification allows a static drop of 2.5% of the supply on each rail
 to the block. The sign-off run measures it with ideal supplies at the M9
-pins and 2.5 mW added to each SRAM macro. Run r11 gave 1.73% on ``VDD``
-(12.1 mV) and 1.62% on ``VSS``, at a power of 153.4 mW, of which 118.2 mW are
-the macros (estimates). The top's drop to the block's M9 pins adds to the
+pins and 2.5 mW added to each SRAM macro. Run r13 gave 1.74% on the worst
+rail (12.1 mV), at a power of 153.7 mW, of which 118.3 mW are the macros
+(estimates). The top's drop to the block's M9 pins adds to the
 block's own: the chip's drop budget at the block's cells is the top's drop
-at the pins plus the block's 2.5%. The block leaves 0.77 points of its share
+at the pins plus the block's 2.5%. The block leaves 0.76 points of its share
 unused.
 
 5 Routing over the block and manufacturability rules
@@ -349,8 +350,8 @@ inverted output, so a chain of odd length inverts the shifted data.
 ``bta.chains`` lists each chain's clock, length and flops in shift order.
 Clock gates take ``scan_en`` on their test pin, so every register shifts. In
 test mode the port resets are used directly, without their synchronizers.
-The sign-off run times the shift mode at every corner (run r11: hold
-+5.8 ps at FF), and ``make scan-shift-final`` shifts a pattern through every
+The sign-off run times the shift mode at every corner (run r13: hold
++3.3 ps at FF), and ``make scan-shift-final`` shifts a pattern through every
 chain of the routed netlist.
 
 7 Resets

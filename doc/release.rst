@@ -1,13 +1,93 @@
 =============================================
-Seiana-BTA ray box-test array: release 1.0
+Seiana-BTA ray box-test array: release notes
 =============================================
 
 .. ---------------------------------------------------------------------------
-.. release.rst    Release note of bta 1.0
+.. release.rst    Release notes of bta 1.1 and 1.0
 .. ---------------------------------------------------------------------------
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+Release 1.1 of ``bta`` is the spare-cell base of the product, commit
+69b8cea. It is the one-row design of release 1.0 with spare cells designed
+in, so that a fault found after the base layers are made can be mended in
+metal only in every instance of the block, and with hold at the inputs met
+inside the block with no port driver. The specification's targets and the
+outline are release 1.0's. Its figures come from run r13 (*Seiana-BTA run
+r13: spare cells and input hold*), whose whole sign-off run with
+``--record`` said SIGNOFF PASS and wrote the figure record, from the DRC
+draws of run r14 (*Seiana-BTA run r14: DRC draws on the release 1.1
+layout*), and from run r15 (*Seiana-BTA run r15: release 1.1 sign-off*), in
+which a clean clone of that commit ran ``make signoff`` with the command's
+release bars.
+
+2 Changes from release 1.0
+==========================
+
+- RTL, frozen at commit 388d967: the result output's round-robin select
+  reads its row vectors padded to four rows, which clears the two
+  out-of-range warnings of every synthesis, and the comment on the twelfth
+  result-buffer entry gives the plan's reason. The synthesized netlist is
+  byte-identical to release 1.0's, and it is proved equal to release 1.0's
+  RTL.
+- Spare cells: 89 clusters on a grid of about 20 um over the standard-cell
+  area, each with an inverter, a buffer, NAND2, NOR2, AND2, OR2, XOR2, AO21,
+  OA21, AOI21, OAI21, AO22, AOI22, a scan flop and a tie cell, all LVT, and a
+  spare flop on ``clk_reg`` at the register block; 1,337 cells, 1.78% of the
+  placed cells and 1.47% of their area. Every standard cell lies within
+  14.51 um of a cluster. The spare flops are ungated sinks of their clock's
+  tree and links of the scan chains.
+- Input hold: met at every corner with an ideal input and zero minimum
+  input delay (worst +1.74 ps, ``ray_data`` at SS), by 142 buffers at the
+  input registers, with no setup lost on those ports. Release 1.0 left
+  ``node_tag`` 9.7 ps and ``ray_data`` 2.0 ps at FF to the top.
+- Hand-off: the package adds the spare list and the spare report.
+- Flow: a spare stage after global placement, input-hold stages after the
+  tree and after the detailed route, and a trunk jog repair that moves both
+  ends of a run.
+
+3 Closed and open in release 1.1
+================================
+
+3.1 Closed
+----------
+
+- ``clk`` at 1.45 GHz at SS with OCV: setup +13.7 ps; hold +3.3 ps at FF in
+  both modes; input hold with no port driver met at every corner.
+- Clock tree: skew 38.3 ps at SS (60 ps) with the spare flops; mean
+  insertion delay 379.3 ps for ``clk`` and 380.5 ps for ``clk_reg``
+  (380 ps).
+- SLVT share 19.7% of the routed cells, the spares included (35%).
+- Outline 1.3:1 with the long edge south, die area 41,282 um2 (goal 41,300
+  um2), starting utilization 62.12%, pins as in release 1.0.
+- IR drop 1.74% on the worst rail (2.5%); power 153.7 mW.
+- DFM: zero on all three counts, spares padded where the rule asks.
+- Throughput 64 cycles per node and 18 cycles from ray-state read to
+  result, asserted by the bench.
+- Full scan in 33 chains with the 90 spare flops, shifted through the
+  routed netlist.
+- DRC, LVS, equivalence, crossings, coverage (100% lines, 99.4% branches)
+  and mutants (96.7% and 100%) as the command judges them.
+
+3.2 Open
+--------
+
+- The SRAM macros have typical-only views; every figure of their paths,
+  their power and the IR drop is an estimate.
+- DRC has been judged on 295 of the die's 432 windows of 10 um (the
+  command's draw and twelve seeded draws, run r14); 137 were never checked,
+  18 of them over standard cells alone.
+- The spare set is 1.78% of the placed cells against about 1%, because 89
+  clusters of the specified mix are needed for the 15 um reach.
+- Mutant 20 survives, as in release 1.0.
+- The hold margin at FF fell to 3.3 ps (5.8 ps in release 1.0).
+- The outline is sized before the scan swap (design review D3).
+- The insertion delay is aimed by a router-to-sign-off offset of 7.1 ps;
+  r13 showed 6.5 ps.
+
+4 Release 1.0
+=============
 
 Release 1.0 of ``bta`` is the one-row block (``ROWS`` = 1) of commit 98a333c:
 RTL frozen at commit 082294b with one correction since (commit 2169f4b), the
@@ -18,8 +98,8 @@ the sign-off command's release bars: the command said SIGNOFF PASS (29
 checks passed, five had nothing to judge, nothing open) and the project's 10
 own checks passed. The clone rebuilt the layout of r11 exactly.
 
-2 Closed
-========
+4.1 Closed
+----------
 
 Every target of the specification is met in r12, or in r11 on the same
 layout where the release run did not measure it:
@@ -41,8 +121,8 @@ layout where the release run did not measure it:
 - DRC, LVS, equivalence, crossings, coverage (100% lines, 99.4% branches)
   and mutants (96.7% and 100%) as the command judges them.
 
-3 Open
-======
+4.2 Open
+--------
 
 - Input hold without the port driver is not met inside the block: the top
   must add 4.0 ps at TT and 9.7 ps at FF on ``node_tag``, and 2.0 ps at FF on

@@ -57,7 +57,7 @@ its README and release note there describe it.
 Still open, outside the sign-off command's bars:
 
 - The SRAM macros have a typical timing view only, so every figure that involves them (paths, power, IR drop) is an estimate.
-- DRC was judged on a sample of the die's windows of 10 um: the windows never checked after the draws of run r14 are listed in its record.
+- DRC was judged on a sample of the die's windows of 10 um: the command's draw and twelve seeded draws (run r14) covered 295 of 432 windows; 137 were never checked, 119 of them over or partly over a macro and 18 over standard cells alone.
 - The spare set is 1,337 cells, 1.78% of the placed cells and 1.47% of their area, against about 1%: 89 clusters are needed for every cell to lie within about 15 um of one (14.51 um), and each holds the 15 cells of the specified mix.
 - One mutant survives, a crossbar select that the sign-off simulator maps back onto the right bank; the write-queue mutant, which no pin sequence can catch, was set aside by the command's own rule and redrawn.
 - The insertion delay is aimed by an offset between the router's and the sign-off extraction: 7.1 ps measured on r09, 6.5 ps on r13.
@@ -95,7 +95,7 @@ made the figure. Runs are recorded in `runs/`; cell counts include the
 | Router DRC, antennas | 0 | 0 and 0 | r13 |
 | IR drop | 2.5% per rail | 1.74% (12.1 mV) on the worst rail | r13 |
 | Power (workload, TT) | none | 153.7 mW | r13 |
-| DRC, LVS, equivalence, placement, grid | pass | pass; DRC windows in r14 | r13, r14 |
+| DRC, LVS, equivalence, placement, grid | pass | pass; DRC on 87 windows of 10 um, 295 of 432 with twelve seeded draws | r13, r14 |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r13 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% (one survivor, see above) | r13 |
 | Bench | every run passes | 12 of 12 | r13 |
