@@ -157,7 +157,50 @@ that lands at an offset, an unknown patch, a missing ``rtl.patch``, an empty
 ``ECO_TB_RUNS``, a new run that passes on release 1.1 and a bench that does
 not build.
 
-6 Open points
+6 Budget on the release 1.1 layout
+==================================
+
+``scripts/eco_budget.tcl`` budgets the change on the routed database of
+release 1.1 (run r13) before any spare is chosen. It reads the database at
+SS with the router's extraction, finds the 18 source flops and the cone of
+the STATUS read bit's hold register ``u_regs.hold_q[7]``, groups the flops
+into regions, plans the gate tree from the spare list and estimates each
+leg's wire, transition and slack from the SS Liberty tables and the
+platform's wire values (M3 and M4). It fails when a flop or the insertion
+point cannot be found, as it did on a renamed flop, a renamed capture flop
+and a STATUS address that no arm decodes. Its report is
+``build/eco_budget/eco_budget.rpt``.
+
+The 18 flops lie in one part of the east channel (x 166 to 177 um, y 65 to
+111 um), in two regions by a link of 20 um: 16 flops around (171, 96) and the
+two pin valids at (177, 65). No leg runs from the west channel or the south
+pins. The mux into ``hold_q[7]`` is an AO331 whose B arm decodes STATUS
+alone, so the gate goes on its B1 input (net ``_020467_``, +305.4 ps of
+slack today), which changes no other register's bit 7.
+
+The estimates are given below. The plan uses 19 spares in 6 clusters
+(``spare_08_04``, ``spare_09_04``, ``spare_08_05``, ``spare_09_05``,
+``spare_09_03``, ``spare_08_06``) and needs no repeater.
+
+====================== ========= ===== ================ ============
+Leg to the B1 input    Length    Gates Worst transition Slack at SS
+====================== ========= ===== ================ ============
+16 flops around (171,  132.0 um  3     57 ps            +96.5 ps
+96)
+pin valids at (177,    151.0 um  3     59 ps            +260.2 ps
+65)
+STATUS term            97.5 um   1     57 ps            +273.5 ps
+====================== ========= ===== ================ ============
+
+The worst transition of the plan, at a source flop's tapped output, is
+177 ps against the library's 320 ps, and tapping the outputs costs the
+flops' own paths up to 17.5 ps (the least left is +36.9 ps). On the
+existing 97.5 um net the method read 98 ps of driver and 26 ps of wire
+against the timer's 71 and 12 ps, so the estimates lean pessimistic. Hold
+is not budgeted; the plan is checked against the function on 391 input
+sets, not all of them, and the ECO netlist needs its own proof.
+
+7 Open points
 =============
 
 - A gate on bit 7 of the whole read word, in place of the STATUS arm,
