@@ -114,14 +114,21 @@ D6   The clock trim is not checked again after    low      The clock report chec
 E1   No net carries "writes waiting": it is an    medium   Each region's signals are ORed in a nearby   Release 1.2: the ECO's run record gives each
      OR of about 18 flops at both edge channels            cluster and each leg carried by spare        leg's length, transition and slack at SS,
      and the south pins, 100 to 200 um from the            buffers, budgeted on the 1.1 placement       and the sign-off command's electrical and
-     status hold register. One NOR2 driving a              before the spares are chosen.                slack checks run on the ECO layout. Not yet
-     180 um leg leaves about 350 ps of                                                                  covered.
-     transition, over the 320 ps limit.
+     status hold register. One NOR2 driving a              before the spares are chosen.                slack checks run on the ECO layout: not yet
+     180 um leg leaves about 350 ps of                                                                  covered. The budget on the 1.1 layout
+     transition, over the 320 ps limit.                                                                 (``scripts/eco_budget.tcl``) found the 18
+                                                                                                        flops in one part of the east channel and
+                                                                                                        legs of at most 151 um with 177 ps of
+                                                                                                        transition at most (estimates).
 E2   Bit 7 of the captured read word is both      medium   The gate goes where ``status_idle`` enters   Release 1.2: a bench case that reads a
      ``STATUS.idle`` and bit 7 of each conflict            the read mux, or is qualified by the STATUS  conflict counter above 127 while writes
      counter; gating the register's input makes            address decode; the crossings check must     wait, equivalence of the ECO netlist to the
-     a count of 200 read as 72 while writes                still pass.                                  changed RTL, the crossings check. Not yet
-     wait.                                                                                              covered.
+     a count of 200 read as 72 while writes                still pass.                                  changed RTL, the crossings check. The bench
+     wait.                                                                                              run ``counters`` (``make eco-bench``) passes
+                                                                                                        on the patched copy, fails on release 1.1,
+                                                                                                        and failed on a trial copy that gated every
+                                                                                                        bit 7; the ECO netlist's proof: not yet
+                                                                                                        covered.
 E3   A spare flop on its nearest leaf sits behind medium   Spare flops on the ungated ``clk`` net       ``make clock-report`` lists the spare flops
      a queue entry's clock gate, so a fix that             before the tree, clock, scan-in and          as sinks of each clock and fails on one
      uses it updates only when that entry is               scan-enable connected and only data tied;    behind a clock gate (``make
