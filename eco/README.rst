@@ -200,13 +200,43 @@ against the timer's 71 and 12 ps, so the estimates lean pessimistic. Hold
 is not budgeted; the plan is checked against the function on 391 input
 sets, not all of them, and the ECO netlist needs its own proof.
 
-7 Open points
+7 Layout of the change
+======================
+
+``flow/eco_idle.tcl`` makes the change on a copy of the release 1.1 routed
+database, in metal only, from the budget's plan file (``make eco-layout``,
+into ``build/eco_pnr``). It takes the used spare inputs off their clusters'
+tie nets, taps the 18 source flops' inverted outputs, joins the spares as
+the plan gives, and moves ``_074689_/B1`` from net ``_020467_`` to the last
+spare gate, whose other input takes ``_020467_``. It fails if any instance
+is added, removed, moved, turned or resized, or if any supply wire changes.
+The touched nets are routed again incrementally, and the router's check on
+the whole layout must find nothing.
+
+On the layout of run r13 it used 19 spares in 6 clusters with 41
+connections and 19 new nets, and rerouted 48 nets: the 44 that it touched
+and 4 others that the detailed router moved while clearing its first-pass
+markers. The route check found 0 violations, no unrouted net, no wiring
+fault and no antenna violation; the DFM counts were 0, 0 and 0 and the
+clock report at SS equalled release 1.1's. On the router's extraction at SS
+the new paths into ``hold_q[7]`` have setup slack from +194.7 to +320.1 ps
+and hold slack from +182.7 ps, and the tapped flops' own paths keep at least
++35.7 ps. ``make eco-layout-equivalence`` proves the changed netlist equal
+to the patched RTL (22 to 26 s) and requires the same proof against the
+release 1.1 RTL to fail (not equivalent at ``reg_rdata[7]``). The whole
+target took 2 minutes 20 s from an empty folder.
+
+8 Open points
 =============
 
 - A gate on bit 7 of the whole read word, in place of the STATUS arm,
   passes the registers, conflicts, flood and both random runs. Only the
   counters run, which reads a conflict counter above 127 while writes
   wait, fails on it.
-- The timing of the OR across the block, from the edge channels and the
-  south pins to the register block, is judged on the layout of the change,
-  not here. The change is not yet made on the layout.
+- The change is made on the layout and proved, but not signed off: the
+  sign-off configuration of the change, its whole run, the DRC draws over
+  the windows that the changed nets cross, the own checks on the changed
+  layout and the release runs are still to come. Timing of the change was
+  read on the router's extraction at SS only.
+- The router's retry on a pin without access (DRT-1231) is written but has
+  not been seen to run.

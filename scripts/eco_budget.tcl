@@ -14,6 +14,7 @@ set source_clock    clk
 set database        [env_or BUDGET_DB [stage_file final odb]]
 set spare_file      [env_or BUDGET_SPARES build/handoff/bta.spares]
 set report_file     [env_or BUDGET_REPORT build/eco_budget/eco_budget.rpt]
+set plan_file       [env_or BUDGET_PLAN build/eco_budget/eco_plan.txt]
 set capture         [env_or BUDGET_CAPTURE {u_regs.hold_q[7]}]
 set address_flops   [env_or BUDGET_ADDRESS u_regs.bundle_addr_q]
 set status_address  [env_or BUDGET_STATUS_ADDRESS 1]
@@ -2082,4 +2083,57 @@ set channel [open $report_file w]
 puts $channel [join $report_lines \n]
 close $channel
 puts "wrote $report_file"
+
+# ============================================================================
+# Plan file
+# ============================================================================
+
+# One line a pin: connect names the driver and the load pin, untie a spare
+# input that leaves its tie net. Names are the database's own, escapes kept.
+proc plan_driver {id} {
+    set signal [dict get $::signals $id]
+    if {[dict exists $signal source]} {
+        return "[[[block] findInst [odb_name [dict get $signal source]]] getName]/QN"
+    }
+    if {[dict exists $signal status]} {
+        return "[[dict get $::candidate driver_inst] getName]/[dict get $::candidate driver_output]"
+    }
+    return [dict get $signal label]
+}
+
+proc plan_load {driver name pin} {
+    set net [[[[block] findInst $name] findITerm $pin] getNet]
+    if {[string match spare_* $name]} {
+        lappend ::plan_lines [format "untie    %-48s %s" $name/$pin [$net getName]]
+    }
+    lappend ::plan_lines [format "connect  %-48s -> %s" $driver $name/$pin]
+}
+
+file delete $plan_file
+if {[llength $failures] == 0} {
+    set plan_lines {}
+    foreach connection [dict get $chosen connections] {
+        set driver [plan_driver [dict get $connection from]]
+        foreach repeater [dict get $connection link repeaters] {
+            plan_load $driver $repeater A
+            set driver $repeater/Y
+        }
+        set load [dict get $connection to]
+        set name [string range $load 0 [expr {[string last / $load] - 1}]]
+        if {$name eq [shown [$mux getName]]} {
+            set name [$mux getName]
+        }
+        foreach pin [split [string range $load [expr {[string last / $load] + 1}] end] +] {
+            plan_load $driver $name $pin
+        }
+    }
+    set channel [open $plan_file w]
+    puts $channel "# [string repeat - 76]"
+    puts $channel "# eco_plan.txt    Spare connections of the release 1.2 idle gate"
+    puts $channel "# [string repeat - 76]"
+    puts $channel "# database $database, gate [dict get $figures gate] on [shown [$mux getName]]/[dict get $candidate pin]"
+    puts $channel [join $plan_lines \n]
+    close $channel
+    puts "wrote $plan_file"
+}
 exit [expr {[llength $failures] > 0 ? 1 : 0}]
