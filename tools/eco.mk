@@ -127,3 +127,46 @@ eco-synth: eco-src $(SYNTH_DIR)/bta.v
 eco-equivalence: eco-synth
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(ECO_SYNTH_DIR)/bta.v SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	    SYNTH_LIST=$(ECO_SRC)/bta.f EQCHECK_DIR=$(ECO_DIR)/eqcheck
+
+# ============================================================================
+# Layout of the change
+# ============================================================================
+
+# The budget reads the release 1.1 routed database and the spare list of its
+# hand-off, and writes the plan; the change is then made on a copy in metal
+# only and its netlist proved equal to the patched RTL. The base database is
+# only read.
+ECO_BUDGET_DIR := $(BUILD)/eco_budget
+ECO_PNR_DIR    := $(BUILD)/eco_pnr
+
+.PHONY: eco-budget eco-layout eco-layout-equivalence
+
+$(ECO_BUDGET_DIR)/eco_plan.txt: $(PNR_DIR)/final.odb $(HANDOFF_DIR)/bta.spares scripts/eco_budget.tcl
+	@mkdir -p $(ECO_BUDGET_DIR)
+	@rm -f $@
+	set -o pipefail; BUDGET_DB=$(PNR_DIR)/final.odb BUDGET_SPARES=$(HANDOFF_DIR)/bta.spares \
+	    BUDGET_REPORT=$(ECO_BUDGET_DIR)/eco_budget.rpt BUDGET_PLAN=$@ \
+	    $(LAYPNR) -exit scripts/eco_budget.tcl 2>&1 | tee $(ECO_BUDGET_DIR)/eco_budget.log
+	@test -s $@
+
+eco-budget: $(ECO_BUDGET_DIR)/eco_plan.txt
+
+$(ECO_PNR_DIR)/eco.odb: $(ECO_BUDGET_DIR)/eco_plan.txt flow/eco_idle.tcl flow/common.tcl flow/corners.tcl
+	@mkdir -p $(ECO_PNR_DIR)
+	set -o pipefail; PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_DB=$(PNR_DIR)/final.odb ECO_PLAN=$< \
+	    $(LAYPNR) -exit flow/eco_idle.tcl 2>&1 | tee $(ECO_PNR_DIR)/eco_idle.log
+
+eco-layout: $(ECO_PNR_DIR)/eco.odb
+
+# The changed netlist must equal the patched RTL, and must differ from the
+# release 1.1 RTL.
+eco-layout-equivalence: $(ECO_PNR_DIR)/eco.odb eco-synth
+	tools/eqcheck.sh $(ECO_PNR_DIR)/eco.v $(ECO_SYNTH_DIR)/stages $(ECO_SRC)/bta.f $(ECO_PNR_DIR)/eqcheck \
+	    $(EQCHECK_WALL) $(EQCHECK_LIBERTY)
+	@status=0; tools/eqcheck.sh $(ECO_PNR_DIR)/eco.v $(ECO_SYNTH_DIR)/stages $(SYNTH_LIST) \
+	    $(ECO_PNR_DIR)/eqcheck_base $(EQCHECK_WALL) $(EQCHECK_LIBERTY) > $(ECO_PNR_DIR)/eqcheck_base.log 2>&1 \
+	    || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(ECO_PNR_DIR)/eqcheck_base.log; \
+	    echo "eco-layout-equivalence: the proof against release 1.1 gave exit $$status, not 1" >&2; exit 1; fi; \
+	grep -h 'Verdict' $(ECO_PNR_DIR)/eqcheck_base/eqcheck.out; \
+	echo "eco-layout-equivalence: the changed netlist differs from release 1.1, as it must"
