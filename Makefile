@@ -161,7 +161,7 @@ check-bad-spef: handoff-views
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack spare-report check-bad-spares reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final eco-bench eco-bench-base eco-equivalence check-handoff-views check-bad-handoff check-bad-handoff-signoff check-bad-spef
+TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack spare-report check-bad-spares reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final eco-bench eco-bench-base eco-equivalence check-handoff-views eco-layout-equivalence check-bad-handoff check-bad-handoff-signoff check-bad-spef
 
 test:
 	@passed=0; failed=0; names=""; \

@@ -117,8 +117,10 @@ reset-timing and slack checks with their faulty inputs, the scan shift and
 reset checks in simulation, the early sign-off on the placed design,
 equivalence of the placed and routed netlists to the RTL, the spare report
 with its faulty inputs, the release 1.2 patches (applied to a copy, the
-bench on it, the two new runs shown to fail on release 1.1, and the patched
-netlist's equivalence to the patched RTL), and the hand-off views with their
+bench on it, the two new runs shown to fail on release 1.1, the patched
+netlist's equivalence to the patched RTL, and the change made in metal only
+on the routed layout with its netlist proved equal to the patched RTL), and
+the hand-off views with their
 check and the hand-off and SPEF checks' bad cases. The
 package's sign-off part needs the whole sign-off run, so CI does not build
 it; `make signoff` does. A miss of the project's own clock report passes in
@@ -181,4 +183,4 @@ and shows each check failing on a bad input (`check-bad-handoff`,
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `tools/` | tool rules, synthesis script, versions and steps |
 | `runs/` | run table and records |
-| `eco/` | release 1.2 in progress: the idle change as patches to release 1.1's RTL, specification and testbench |
+| `eco/` | release 1.2 in progress: the idle change as patches to release 1.1's RTL, specification and testbench, its budget and its metal-only layout change |
