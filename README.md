@@ -125,7 +125,7 @@ check and the hand-off and SPEF checks' bad cases. The
 package's sign-off part needs the whole sign-off run, so CI does not build
 it; `make signoff` does. A miss of the project's own clock report passes in
 CI only while `signoff/pending` lists it. It ends with a count of passed and
-failed steps (34 steps, 1,394 s of steps, about 23 minutes on 4 threads, in a clean-clone run of commit 4f9884a).
+failed steps (35 steps, 1,293 s of steps, about 22 minutes on 4 threads, in a clean-clone run of commit dc5d7ba).
 
 Required tools: the sign-off command `signoff`, which alone signs the design
 off, and the synthesis, place-and-route, simulation and equivalence tools
