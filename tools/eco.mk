@@ -132,38 +132,57 @@ eco-equivalence: eco-synth
 # Layout of the change
 # ============================================================================
 
-# The budget reads the release 1.1 routed database and the spare list of its
-# hand-off, and writes the plan; the change is then made on a copy in metal
-# only and its netlist proved equal to the patched RTL. The base database is
-# only read.
+# The budget reads the release 1.1 routed database and its spare list, and
+# writes the plan; the change is then made on a copy in metal only, streamed
+# to GDS, and its netlist proved equal to the patched RTL. The base database
+# is only read. The change is redone when the content of its scripts or plan
+# changes, or when the base flow writes a new database.
 ECO_BUDGET_DIR := $(BUILD)/eco_budget
 ECO_PNR_DIR    := $(BUILD)/eco_pnr
+ECO_PLAN       := $(ECO_BUDGET_DIR)/eco_plan.txt
 
 .PHONY: eco-budget eco-layout eco-layout-equivalence
 
-$(ECO_BUDGET_DIR)/eco_plan.txt: $(PNR_DIR)/final.odb $(HANDOFF_DIR)/bta.spares scripts/eco_budget.tcl
+# The spare list of release 1.1, as its hand-off gives it, kept only if the
+# report passed.
+$(ECO_BUDGET_DIR)/base.spares: $(PNR_DIR)/final.odb scripts/spare_report.tcl flow/common.tcl
 	@mkdir -p $(ECO_BUDGET_DIR)
 	@rm -f $@
-	set -o pipefail; BUDGET_DB=$(PNR_DIR)/final.odb BUDGET_SPARES=$(HANDOFF_DIR)/bta.spares \
+	set -o pipefail; SPARE_DB=$(PNR_DIR)/final.odb SPARE_LIST=$@.part SPARE_STAGE=final \
+	    $(LAYPNR) -exit scripts/spare_report.tcl 2>&1 | tee $(ECO_BUDGET_DIR)/base_spares.log
+	mv $@.part $@
+
+$(ECO_PLAN): $(PNR_DIR)/final.odb $(ECO_BUDGET_DIR)/base.spares scripts/eco_budget.tcl
+	@mkdir -p $(ECO_BUDGET_DIR)
+	@rm -f $@
+	set -o pipefail; BUDGET_DB=$(PNR_DIR)/final.odb BUDGET_SPARES=$(ECO_BUDGET_DIR)/base.spares \
 	    BUDGET_REPORT=$(ECO_BUDGET_DIR)/eco_budget.rpt BUDGET_PLAN=$@ \
 	    $(LAYPNR) -exit scripts/eco_budget.tcl 2>&1 | tee $(ECO_BUDGET_DIR)/eco_budget.log
 	@test -s $@
 
-eco-budget: $(ECO_BUDGET_DIR)/eco_plan.txt
+eco-budget: $(ECO_PLAN)
 
-$(ECO_PNR_DIR)/eco.odb: $(ECO_BUDGET_DIR)/eco_plan.txt flow/eco_idle.tcl flow/common.tcl flow/corners.tcl
+$(ECO_PNR_DIR)/eco.stamp: $(ECO_PLAN) flow/eco_idle.tcl flow/common.tcl flow/corners.tcl
+	@scripts/stamp.sh $@ $^
+
+$(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/eco.stamp $(PNR_DIR)/final.odb
 	@mkdir -p $(ECO_PNR_DIR)
-	set -o pipefail; PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_DB=$(PNR_DIR)/final.odb ECO_PLAN=$< \
+	set -o pipefail; PNR_DIR=$(ECO_PNR_DIR) ECO_BASE_DB=$(PNR_DIR)/final.odb ECO_PLAN=$(ECO_PLAN) \
 	    $(LAYPNR) -exit flow/eco_idle.tcl 2>&1 | tee $(ECO_PNR_DIR)/eco_idle.log
 
-eco-layout: $(ECO_PNR_DIR)/eco.odb
+$(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.spef: $(ECO_PNR_DIR)/final.odb ;
+
+$(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.odb flow/gds.py
+	$(call pnr_gds,$(ECO_PNR_DIR))
+
+eco-layout: $(ECO_PNR_DIR)/final.gds
 
 # The changed netlist must equal the patched RTL, and must differ from the
 # release 1.1 RTL.
-eco-layout-equivalence: $(ECO_PNR_DIR)/eco.odb eco-synth
-	tools/eqcheck.sh $(ECO_PNR_DIR)/eco.v $(ECO_SYNTH_DIR)/stages $(ECO_SRC)/bta.f $(ECO_PNR_DIR)/eqcheck \
+eco-layout-equivalence: $(ECO_PNR_DIR)/final.odb eco-synth
+	tools/eqcheck.sh $(ECO_PNR_DIR)/final.v $(ECO_SYNTH_DIR)/stages $(ECO_SRC)/bta.f $(ECO_PNR_DIR)/eqcheck \
 	    $(EQCHECK_WALL) $(EQCHECK_LIBERTY)
-	@status=0; tools/eqcheck.sh $(ECO_PNR_DIR)/eco.v $(ECO_SYNTH_DIR)/stages $(SYNTH_LIST) \
+	@status=0; tools/eqcheck.sh $(ECO_PNR_DIR)/final.v $(ECO_SYNTH_DIR)/stages $(SYNTH_LIST) \
 	    $(ECO_PNR_DIR)/eqcheck_base $(EQCHECK_WALL) $(EQCHECK_LIBERTY) > $(ECO_PNR_DIR)/eqcheck_base.log 2>&1 \
 	    || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(ECO_PNR_DIR)/eqcheck_base.log; \

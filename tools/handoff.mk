@@ -8,9 +8,9 @@
 # whose report must say PASS and name the routed GDS and DEF by hash: a
 # missing or stale run stops the package.
 
-HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_LOGS    := $(BUILD)/handoff_logs
-HANDOFF_BAD     := $(BUILD)/handoff_bad
+HANDOFF_DIR     := $(BUILD)/handoff_$(RELEASE)
+HANDOFF_LOGS    := $(BUILD)/handoff_logs_$(RELEASE)
+HANDOFF_BAD     := $(BUILD)/handoff_bad_$(RELEASE)
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 HANDOFF_DFM     := dfm/setup.tcl dfm/common.tcl dfm/dfm_count.tcl dfm/dfm_counts.log
@@ -31,7 +31,8 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/common.tcl
 handoff: handoff-views $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SIGNOFF))
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
-# The route stage writes these beside its database.
+# The route stage writes these beside its database. The package is built
+# from the layout of LAYOUT_DIR.
 $(PNR_DIR)/final.def $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
 
 # ============================================================================
@@ -45,15 +46,15 @@ $(HANDOFF_DIR)/$(1): $(2) $(3)
 	cp $(2) $$@
 endef
 
-$(eval $(call handoff_copy,bta.gds,$(PNR_DIR)/final.gds,))
-$(eval $(call handoff_copy,bta.odb,$(PNR_DIR)/final.odb,))
+$(eval $(call handoff_copy,bta.gds,$(LAYOUT_DIR)/final.gds,))
+$(eval $(call handoff_copy,bta.odb,$(LAYOUT_DIR)/final.odb,))
 $(eval $(call handoff_copy,bta_func.sdc,constraints/bta_func.sdc,))
 $(eval $(call handoff_copy,bta_shift.sdc,constraints/bta_shift.sdc,))
 $(eval $(call handoff_copy,bta.pins,$(PNR_PINS),))
 
 # The clock tree stage writes the chain order, and the route keeps it. The
 # copy waits for the route so that it matches the routed netlist.
-$(eval $(call handoff_copy,bta.chains,$(PNR_DIR)/bta.cts.chains,$(PNR_DIR)/final.odb))
+$(eval $(call handoff_copy,bta.chains,$(LAYOUT_CHAINS),$(LAYOUT_DIR)/final.odb))
 
 # The manufacturability rules: the setup script that derives them from the
 # kit, the procedures that apply them, the script that counts them, and its
@@ -62,18 +63,20 @@ $(eval $(call handoff_copy,dfm/setup.tcl,flow/setup.tcl,))
 $(eval $(call handoff_copy,dfm/common.tcl,flow/common.tcl,))
 $(eval $(call handoff_copy,dfm/dfm_count.tcl,scripts/dfm_count.tcl,))
 
-$(HANDOFF_DIR)/dfm/dfm_counts.log: $(PNR_DIR)/final.odb scripts/dfm_count.tcl flow/common.tcl
+$(HANDOFF_DIR)/dfm/dfm_counts.log: $(LAYOUT_DIR)/final.odb scripts/dfm_count.tcl flow/common.tcl
 	@mkdir -p $(@D)
-	set -o pipefail; DFM_DB=$(PNR_DIR)/final.odb $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 \
+	set -o pipefail; DFM_DB=$(LAYOUT_DIR)/final.odb $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 \
 	    | grep -v '^\[INFO\|^read \|^generated-by' > $@.part
 	mv $@.part $@
 
 # The spare cells for the next ECO: the report on the routed database and
 # the list of spares with their places, kept only if the report passed.
-$(HANDOFF_DIR)/bta.spares $(HANDOFF_DIR)/bta_spares.rpt &: $(PNR_DIR)/final.odb scripts/spare_report.tcl flow/common.tcl
+$(HANDOFF_DIR)/bta.spares $(HANDOFF_DIR)/bta_spares.rpt &: $(LAYOUT_DIR)/final.odb scripts/spare_report.tcl flow/common.tcl \
+    $(LAYOUT_SPARES_USED)
 	@mkdir -p $(HANDOFF_DIR)
 	@rm -f $(HANDOFF_DIR)/bta.spares $(HANDOFF_DIR)/bta_spares.rpt
-	set -o pipefail; SPARE_DB=$(PNR_DIR)/final.odb SPARE_LIST=$(HANDOFF_DIR)/bta.spares.part SPARE_STAGE=final \
+	set -o pipefail; SPARE_DB=$(LAYOUT_DIR)/final.odb SPARE_LIST=$(HANDOFF_DIR)/bta.spares.part SPARE_STAGE=final \
+	    SPARE_USED=$(LAYOUT_SPARES_USED) \
 	    $(LAYPNR) -exit scripts/spare_report.tcl 2>&1 | grep -v '^\[INFO\|^read \|^generated-by' \
 	    > $(HANDOFF_DIR)/bta_spares.rpt.part
 	mv $(HANDOFF_DIR)/bta.spares.part $(HANDOFF_DIR)/bta.spares
@@ -89,23 +92,23 @@ define handoff_view
 @mkdir -p $(@D) $(HANDOFF_LOGS)
 @rm -f $@.part
 @start=$$(date +%s); set -o pipefail; \
-HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$@.part $(LAYPNR) -exit flow/handoff.tcl 2>&1 \
+PNR_DIR=$(LAYOUT_DIR) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$@.part $(LAYPNR) -exit flow/handoff.tcl 2>&1 \
     | tee $(HANDOFF_LOGS)/$(notdir $@).log; result=$$?; \
 echo "handoff $(notdir $@): $$(( $$(date +%s) - start )) s"; \
 test $$result -eq 0 && test -s $@.part && mv $@.part $@
 endef
 
-$(HANDOFF_DIR)/bta.lef: $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/bta.lef: $(LAYOUT_DIR)/final.odb $(HANDOFF_SCRIPTS)
 	$(call handoff_view,lef,)
 
-$(HANDOFF_DIR)/bta.v: $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/bta.v: $(LAYOUT_DIR)/final.odb $(HANDOFF_SCRIPTS)
 	$(call handoff_view,netlist,)
 
 # One session a corner, on the functional-mode constraints.
-$(HANDOFF_DIR)/bta_%.lib: $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS) flow/corners.tcl $(PNR_SDC)
+$(HANDOFF_DIR)/bta_%.lib: $(LAYOUT_DIR)/final.odb $(HANDOFF_SCRIPTS) flow/corners.tcl $(PNR_SDC)
 	$(call handoff_view,lib,$*)
 
-$(HANDOFF_DIR)/bta_port_hold_%.rpt: $(PNR_DIR)/final.odb $(HANDOFF_SCRIPTS) flow/corners.tcl $(PNR_SDC)
+$(HANDOFF_DIR)/bta_port_hold_%.rpt: $(LAYOUT_DIR)/final.odb $(HANDOFF_SCRIPTS) flow/corners.tcl $(PNR_SDC)
 	$(call handoff_view,port_hold,$*)
 
 # ============================================================================
@@ -116,9 +119,9 @@ $(SIGNOFF_OUT)/report.json:
 	@echo "no sign-off run in $(SIGNOFF_OUT): make signoff writes it" >&2; exit 1
 
 # The report is taken only if it passed on this routed GDS and DEF.
-$(HANDOFF_DIR)/signoff/report.json: $(SIGNOFF_OUT)/report.json $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+$(HANDOFF_DIR)/signoff/report.json: $(SIGNOFF_OUT)/report.json $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/check_handoff.py --run $< $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_handoff.py --run $< $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 	cp $< $@
 
 $(HANDOFF_DIR)/signoff/%: $(HANDOFF_DIR)/signoff/report.json
@@ -132,16 +135,16 @@ $(HANDOFF_DIR)/bta_%.spef: $(HANDOFF_DIR)/signoff/report.json
 # Checks
 # ============================================================================
 
-check-handoff: handoff $(PNR_DIR)/final.def
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) $(PNR_DIR)/final.def
+check-handoff: handoff $(LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) $(LAYOUT_DIR)/final.def
 
-check-handoff-views: handoff-views $(PNR_DIR)/final.def
-	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) $(PNR_DIR)/final.def
+check-handoff-views: handoff-views $(LAYOUT_DIR)/final.def
+	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) $(LAYOUT_DIR)/final.def
 
 # The check must fail on a hand-off whose abstract has lost its first pin
 # (clk) and whose fast-corner port hold report has node_tag missing hold, and
 # on nothing else. The other files are links to the real ones.
-check-bad-handoff: handoff-views $(PNR_DIR)/final.def
+check-bad-handoff: handoff-views $(LAYOUT_DIR)/final.def
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/dfm
 	@for file in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$file; done
 	@rm $(HANDOFF_BAD)/bta.lef
@@ -151,7 +154,7 @@ check-bad-handoff: handoff-views $(PNR_DIR)/final.def
 	@rm $(HANDOFF_BAD)/bta_port_hold_ff.rpt
 	@awk '$$1 == "node_tag" { printf "%-12s %6s %10.2f %10.2f  %s %s %s\n", $$1, $$2, -9.71, 9.71, $$5, $$6, $$7; next } \
 	    { print }' $(HANDOFF_DIR)/bta_port_hold_ff.rpt > $(HANDOFF_BAD)/bta_port_hold_ff.rpt
-	@if $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_BAD) $(PNR_DIR)/final.def \
+	@if $(PYTHON) scripts/check_handoff.py --views $(HANDOFF_BAD) $(LAYOUT_DIR)/final.def \
 	    > $(HANDOFF_BAD)/check.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/check.log; echo "check_handoff passed an abstract without clk" >&2; exit 1; fi
 	@grep -E '^MISS|FAILED' $(HANDOFF_BAD)/check.log
@@ -164,7 +167,7 @@ check-bad-handoff: handoff-views $(PNR_DIR)/final.def
 # violated setup path at SS, a DFM count of one, and an IR drop over the
 # specification's limit. The check must find each of them, and nothing else.
 HANDOFF_CASE := tests/cases/handoff_signoff
-check-bad-handoff-signoff: handoff-views $(PNR_DIR)/final.def
+check-bad-handoff-signoff: handoff-views $(LAYOUT_DIR)/final.def
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 	@for file in $(HANDOFF_VIEWS); do mkdir -p $(HANDOFF_BAD)/$$(dirname $$file); \
 	    ln -s $(abspath $(HANDOFF_DIR))/$$file $(HANDOFF_BAD)/$$file; done
@@ -179,7 +182,7 @@ check-bad-handoff-signoff: handoff-views $(PNR_DIR)/final.def
 	@mkdir -p $(HANDOFF_BAD)/signoff/ir
 	@for net in VDD VSS; do cp $(HANDOFF_CASE)/$$net.log $(HANDOFF_BAD)/signoff/ir/$$net.log; \
 	    cp $(HANDOFF_CASE)/voltage.csv $(HANDOFF_BAD)/signoff/ir/$$net.voltage.csv; done
-	@if $(PYTHON) scripts/check_handoff.py $(HANDOFF_BAD) $(PNR_DIR)/final.def \
+	@if $(PYTHON) scripts/check_handoff.py $(HANDOFF_BAD) $(LAYOUT_DIR)/final.def \
 	    > $(HANDOFF_BAD)/check.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/check.log; echo "check_handoff passed a failed sign-off run" >&2; exit 1; fi
 	@grep -E '^MISS|FAILED' $(HANDOFF_BAD)/check.log

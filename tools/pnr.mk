@@ -75,7 +75,8 @@ gds: $(PNR_DIR)/final.gds
 
 # Everything after placement, with the clock report and the DFM count on
 # the routed database.
-final: $(PNR_DIR)/final.gds clock-report-listed dfm-final check-final
+final: $(PNR_DIR)/final.gds
+	$(MAKE) --no-print-directory clock-report-listed dfm-final check-final RELEASE=1.1
 
 # The pin-order file is generated from the port tables.
 $(PNR_PINS): doc/interface.rst flow/make_pins.tcl
@@ -105,29 +106,40 @@ PNR_LEFS     := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(PNR_PLATFORM)/lef/fakeram7_64x256.lef $(PNR_PLATFORM)/lef/fakeram_256x64.lef
 PNR_GDS_CELLS := $(foreach vt,$(PNR_VTS),$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The routed DEF of folder $(1) with the cells' layouts, as final.gds.
+define pnr_gds
+set -o pipefail; $(KLAYOUT) -zz \
+    -rd def_file=$(abspath $(1)/final.def) \
+    -rd out_file=$(abspath $(1)/final.gds) \
+    -rd tech_file=$(PNR_PLATFORM)/KLayout/asap7.lyt \
+    -rd "lef_files=$(PNR_LEFS)" \
+    -rd "gds_files=$(PNR_GDS_CELLS)" \
+    -rd "allow_empty=fakeram*" \
+    -r flow/gds.py 2>&1 | tee $(1)/gds.log
+@test -s $(1)/final.gds
+endef
+
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
-	set -o pipefail; $(KLAYOUT) -zz \
-	    -rd def_file=$(abspath $(PNR_DIR)/final.def) \
-	    -rd out_file=$(abspath $@) \
-	    -rd tech_file=$(PNR_PLATFORM)/KLayout/asap7.lyt \
-	    -rd "lef_files=$(PNR_LEFS)" \
-	    -rd "gds_files=$(PNR_GDS_CELLS)" \
-	    -rd "allow_empty=fakeram*" \
-	    -r flow/gds.py 2>&1 | tee $(PNR_DIR)/gds.log
-	@test -s $@
+	$(call pnr_gds,$(PNR_DIR))
 
 # ============================================================================
 # Checks
 # ============================================================================
+
+# The routed layout that the checks below read (LAYOUT_DIR) is the flow's own
+# or the release 1.2 change on it. The change keeps the chains of the clock
+# tree stage.
+LAYOUT_DIR    ?= $(PNR_DIR)
+LAYOUT_CHAINS := $(PNR_DIR)/bta.cts.chains
 
 check-floorplan: $(PNR_DIR)/place.odb
 	set -o pipefail; $(LAYPNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/check_floorplan.log
 
 # The floorplan and scan targets held again on the routed database, with
 # the chains in the order of the clock tree stage.
-check-final: $(PNR_DIR)/final.odb
-	set -o pipefail; CHECK_DB=$(PNR_DIR)/final.odb CHECK_CHAINS=$(PNR_DIR)/bta.cts.chains \
-	    $(LAYPNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/check_final.log
+check-final: $(LAYOUT_DIR)/final.odb
+	set -o pipefail; CHECK_DB=$(LAYOUT_DIR)/final.odb CHECK_CHAINS=$(LAYOUT_CHAINS) \
+	    $(LAYPNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/check_final.log
 
 # Read cycle by bank and field, ray-load fan-out and a trial global route of
 # the placed layout, to compare macro arrangements (REPORT_DB selects another
@@ -138,9 +150,9 @@ arrangement-report: $(PNR_DIR)/place.odb
 dfm: $(PNR_DIR)/place.odb
 	set -o pipefail; $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 | tee $(PNR_DIR)/dfm_count.log
 
-dfm-final: $(PNR_DIR)/final.odb
-	set -o pipefail; DFM_DB=$(PNR_DIR)/final.odb $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 \
-	    | tee $(PNR_DIR)/dfm_count_final.log
+dfm-final: $(LAYOUT_DIR)/final.odb
+	set -o pipefail; DFM_DB=$(LAYOUT_DIR)/final.odb $(LAYPNR) -exit scripts/dfm_count.tcl 2>&1 \
+	    | tee $(LAYOUT_DIR)/dfm_count_final.log
 
 # The DFM count must fail on a routed database with one trunk rewired on M3,
 # and on one where that trunk also drives an SRAM clock pin, and must name
@@ -167,11 +179,11 @@ check-bad-route: $(PNR_DIR)/final.odb
 # Every corner is reported before the target fails.
 RESET_CORNERS := ss tt ff
 
-reset-timing: $(PNR_DIR)/final.odb
+reset-timing: $(LAYOUT_DIR)/final.odb
 	@failed=0; for corner in $(RESET_CORNERS); do \
-	    RESET_CORNER=$$corner $(LAYPNR) -exit scripts/reset_timing.tcl \
-	        > $(PNR_DIR)/reset_timing_$$corner.log 2>&1 || failed=1; \
-	    sed -n '/^reset paths/,$$p' $(PNR_DIR)/reset_timing_$$corner.log; \
+	    RESET_CORNER=$$corner RESET_DB=$(LAYOUT_DIR)/final.odb $(LAYPNR) -exit scripts/reset_timing.tcl \
+	        > $(LAYOUT_DIR)/reset_timing_$$corner.log 2>&1 || failed=1; \
+	    sed -n '/^reset paths/,$$p' $(LAYOUT_DIR)/reset_timing_$$corner.log; \
 	done; test $$failed -eq 0
 
 # The reset check must fail on a routed database whose core reset
@@ -188,22 +200,23 @@ check-bad-reset: $(PNR_DIR)/final.odb
 # corner is reported before the target fails.
 CLOCK_CORNERS := ss tt ff
 
-clock-report: $(PNR_DIR)/final.odb
+clock-report: $(LAYOUT_DIR)/final.odb
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
-	    CLOCK_CORNER=$$corner $(LAYPNR) -exit scripts/clock_report.tcl \
-	        > $(PNR_DIR)/clock_report_$$corner.log 2>&1 || failed=1; \
-	    sed -n '/^clock sinks/,$$p' $(PNR_DIR)/clock_report_$$corner.log; \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(LAYOUT_DIR)/final.odb $(LAYPNR) -exit scripts/clock_report.tcl \
+	        > $(LAYOUT_DIR)/clock_report_$$corner.log 2>&1 || failed=1; \
+	    sed -n '/^clock sinks/,$$p' $(LAYOUT_DIR)/clock_report_$$corner.log; \
 	done; test $$failed -eq 0
 
 # The same report on the sign-off command's own extraction of the routed
 # layout, read from the folder of the last whole sign-off run.
-clock-report-signoff: $(PNR_DIR)/final.odb
+clock-report-signoff: $(LAYOUT_DIR)/final.odb
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
 	    spef=$(SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
-	    CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef $(LAYPNR) -exit scripts/clock_report.tcl \
-	        > $(PNR_DIR)/clock_report_signoff_$$corner.log 2>&1 || failed=1; \
-	    sed -n '/^clock sinks/,$$p' $(PNR_DIR)/clock_report_signoff_$$corner.log; \
-	    grep -h '^clock_report:' $(PNR_DIR)/clock_report_signoff_$$corner.log || true; \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(LAYOUT_DIR)/final.odb CLOCK_SPEF=$$spef \
+	        $(LAYPNR) -exit scripts/clock_report.tcl > $(LAYOUT_DIR)/clock_report_signoff_$$corner.log 2>&1 \
+	        || failed=1; \
+	    sed -n '/^clock sinks/,$$p' $(LAYOUT_DIR)/clock_report_signoff_$$corner.log; \
+	    grep -h '^clock_report:' $(LAYOUT_DIR)/clock_report_signoff_$$corner.log || true; \
 	done; test $$failed -eq 0
 
 # In the flow and CI, a miss of the clock report that signoff/pending lists
