@@ -8,15 +8,38 @@ THREADS ?= 4
 PYTHON  ?= python3
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
-CONFIG  := signoff/bta.toml
+
+# Release 1.2 is the metal-only change on the release 1.1 layout. The sign-off
+# run, its own checks and the hand-off read the layout of RELEASE: 1.2 reads
+# the change, 1.1 the flow's own layout.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+CONFIG             := signoff/bta_eco.toml
+LAYOUT_DIR         := $(BUILD)/eco_pnr
+LAYOUT_SYNTH       := $(BUILD)/eco/synth/bta.v
+LAYOUT_SYNTH_RULE  := eco-synth
+LAYOUT_SPARES_USED := $(BUILD)/eco_budget/eco_plan.txt
+LAYOUT_SOURCES     := eco-src
+LAYOUT_NETLISTS    := $(LAYOUT_SYNTH) $(LAYOUT_DIR)/final.v
+else ifeq ($(RELEASE),1.1)
+CONFIG             := signoff/bta.toml
+LAYOUT_DIR         := $(BUILD)/pnr
+LAYOUT_SYNTH       := $(BUILD)/synth/bta.v
+LAYOUT_SYNTH_RULE  := $(BUILD)/synth/bta.v
+LAYOUT_SPARES_USED :=
+LAYOUT_SOURCES     :=
+LAYOUT_NETLISTS    := $(LAYOUT_SYNTH) $(BUILD)/pnr/place.v $(LAYOUT_DIR)/final.v
+else
+$(error RELEASE is '$(RELEASE)', not 1.2 or 1.1)
+endif
 
 # The whole sign-off run: cores, further flags (--release, --record) and the
 # folder that the hand-off package copies its sign-off part from.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_OUT   := $(BUILD)/signoff/bta
+SIGNOFF_OUT   := $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
 
-.PHONY: all test check-spef check-bad-spef drc-samples picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
+.PHONY: all test check-spef check-bad-spef drc-samples drc-eco picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
 
 all: place
 
@@ -42,21 +65,25 @@ vectors:
 # Sign-off
 # ============================================================================
 
-bench-signoff:
+bench-signoff: $(LAYOUT_SOURCES)
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
+# The early run judges the flow's placed layout, so it takes the base
+# configuration.
 early-signoff: place
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/bta.toml -j $(THREADS) --early $(BUILD)/pnr/place.def --out $(BUILD)/signoff/early
 
-signoff-quick:
+signoff-quick: $(LAYOUT_SOURCES)
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out $(BUILD)/signoff/quick
 
 # The whole sign-off run on the routed layout, then the project's own checks
 # of the targets that the command does not measure. Every part runs, and the
 # target fails unless the command says SIGNOFF PASS and every check passes.
-SIGNOFF_CHECKS := check-final dfm-final vt-share-final clock-report clock-report-signoff spare-report reset-timing scan-shift-final xcheck-all check-handoff check-spef equivalence-release-1.0
+SIGNOFF_CHECKS_1.1 := check-final dfm-final vt-share-final clock-report clock-report-signoff spare-report reset-timing scan-shift-final xcheck-all check-handoff check-spef equivalence-release-1.0
+SIGNOFF_CHECKS_1.2 := $(SIGNOFF_CHECKS_1.1) eco-bench eco-bench-base eco-layout-equivalence
+SIGNOFF_CHECKS     := $(SIGNOFF_CHECKS_$(RELEASE))
 
-signoff: final
+signoff: final $(LAYOUT_DIR)/final.gds $(LAYOUT_SYNTH_RULE)
 	@failed=""; \
 	set -o pipefail; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log || failed="$$failed command"; \
@@ -80,8 +107,8 @@ vt-share: place
 	    echo "vt_share passed a limit of 1%" >&2; exit 1; fi
 
 # The same share on the routed netlist.
-vt-share-final: route
-	$(PYTHON) scripts/vt_share.py $(BUILD)/pnr/final.v 35
+vt-share-final: $(LAYOUT_DIR)/final.odb
+	$(PYTHON) scripts/vt_share.py $(LAYOUT_DIR)/final.v 35
 
 # ============================================================================
 # Routed design
@@ -94,11 +121,11 @@ route-slack: route
 	@if $(PYTHON) scripts/check_slack.py tests/cases/slack_negative.rpt signoff/pending > /dev/null; then \
 	    echo "check_slack passed a negative setup slack" >&2; exit 1; fi
 
-scan-shift-final: route
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/pnr/final.v
+scan-shift-final: $(LAYOUT_DIR)/final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_CHAINS=$(LAYOUT_CHAINS)
 
-xcheck-all: route
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLISTS="$(BUILD)/synth/bta.v $(BUILD)/pnr/place.v $(BUILD)/pnr/final.v"
+xcheck-all: $(LAYOUT_DIR)/final.odb $(LAYOUT_SYNTH_RULE)
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLISTS="$(LAYOUT_NETLISTS)"
 
 # ============================================================================
 # DRC samples
@@ -113,7 +140,7 @@ DRC_SEED_LAST ?= 12
 DRC_BATCH     ?= 3
 DIE_SIZE      := 231.66 178.2
 
-drc-samples: final
+drc-samples: $(LAYOUT_DIR)/final.gds
 	@folders="$(SIGNOFF_OUT)"; seed=1; \
 	test -f $(SIGNOFF_OUT)/report.json || { echo "no whole sign-off run in $(SIGNOFF_OUT)" >&2; exit 1; }; \
 	while [ $$seed -le $(DRC_SEED_LAST) ]; do \
@@ -121,12 +148,12 @@ drc-samples: final
 	    for offset in $$(seq 0 $$(( $(DRC_BATCH) - 1 ))); do \
 	        [ $$(( seed + offset )) -le $(DRC_SEED_LAST) ] && batch="$$batch $$(( seed + offset ))"; done; \
 	    for draw in $$batch; do \
-	        $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$draw --out $(BUILD)/signoff/drc_seed$$draw \
-	            > $(BUILD)/drc_seed$$draw.log 2>&1 & done; wait; \
+	        $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$draw --out $(SIGNOFF_OUT)_drc_seed$$draw \
+	            > $(SIGNOFF_OUT)_drc_seed$$draw.log 2>&1 & done; wait; \
 	    for draw in $$batch; do \
-	        tail -n 1 $(BUILD)/drc_seed$$draw.log; \
-	        grep -q '^PASS  drc' $(BUILD)/drc_seed$$draw.log || { echo "DRC of seed $$draw did not pass" >&2; exit 1; }; \
-	        folders="$$folders $(BUILD)/signoff/drc_seed$$draw"; done; \
+	        tail -n 1 $(SIGNOFF_OUT)_drc_seed$$draw.log; \
+	        grep -q '^PASS  drc' $(SIGNOFF_OUT)_drc_seed$$draw.log || { echo "DRC of seed $$draw did not pass" >&2; exit 1; }; \
+	        folders="$$folders $(SIGNOFF_OUT)_drc_seed$$draw"; done; \
 	    $(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $$folders > $(BUILD)/drc_windows.log || \
 	        { cat $(BUILD)/drc_windows.log; exit 1; }; \
 	    idle=$$(sed -n 's/^draws in a row at the end that added no window: //p' $(BUILD)/drc_windows.log); \
@@ -134,6 +161,32 @@ drc-samples: final
 	    seed=$$(( seed + $(DRC_BATCH) )); \
 	    if [ $$idle -ge 3 ]; then echo "three draws in a row added no window"; break; fi; \
 	done; cat $(BUILD)/drc_windows.log
+
+# Release 1.2: every window of 10 um that a net of the change crosses, with
+# its old or its new wiring, must be checked on the changed layout. A draw
+# depends on its seed and the die alone, so the seeds are fixed: with the
+# whole run's draw they cover those windows (run r17). Each draw must pass,
+# and the window list names the draw that checked each window.
+DRC_ECO_SEEDS ?= 1 2 3 4 5 6 7 8
+
+drc-eco: $(BUILD)/eco_pnr/final.gds
+	@test "$(RELEASE)" = 1.2 || { echo "drc-eco: RELEASE is $(RELEASE), not 1.2" >&2; exit 1; }
+	@test -f $(SIGNOFF_OUT)/report.json || { echo "no whole sign-off run in $(SIGNOFF_OUT)" >&2; exit 1; }
+	@folders="$(SIGNOFF_OUT)"; set -- $(DRC_ECO_SEEDS); \
+	while [ $$# -gt 0 ]; do \
+	    batch=""; for count in $$(seq 1 $(DRC_BATCH)); do [ $$# -gt 0 ] && { batch="$$batch $$1"; shift; }; done; \
+	    for draw in $$batch; do \
+	        $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only drc --seed $$draw --out $(SIGNOFF_OUT)_drc_seed$$draw \
+	            > $(SIGNOFF_OUT)_drc_seed$$draw.log 2>&1 & done; wait; \
+	    for draw in $$batch; do \
+	        tail -n 1 $(SIGNOFF_OUT)_drc_seed$$draw.log; \
+	        grep -q '^PASS  drc' $(SIGNOFF_OUT)_drc_seed$$draw.log || { echo "DRC of seed $$draw did not pass" >&2; exit 1; }; \
+	        folders="$$folders $(SIGNOFF_OUT)_drc_seed$$draw"; done; \
+	done; \
+	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $$folders > $(BUILD)/drc_windows_eco.log || \
+	    { cat $(BUILD)/drc_windows_eco.log; exit 1; }; \
+	set -o pipefail; $(PYTHON_EXE) scripts/eco_windows.py $(DIE_SIZE) $(BUILD)/eco_pnr/eco_idle.rpt \
+	    $(BUILD)/eco_pnr/final.def $(BUILD)/pnr/final.def $$folders | tee $(BUILD)/eco_windows.log
 
 # ============================================================================
 # Hand-off netlist and parasitics
@@ -161,7 +214,7 @@ check-bad-spef: handoff-views
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack spare-report check-bad-spares reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final eco-bench eco-bench-base eco-equivalence check-handoff-views eco-layout-equivalence check-bad-handoff check-bad-handoff-signoff check-bad-spef
+TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack spare-report check-bad-spares check-bad-spares-eco reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final eco-bench eco-bench-base eco-equivalence check-handoff-views eco-layout-equivalence check-bad-handoff check-bad-handoff-signoff check-bad-spef
 
 test:
 	@passed=0; failed=0; names=""; \

@@ -348,8 +348,8 @@ if {$route_violations > 0 || [llength $unrouted] > 0 || $wiring_faults > 0 || $a
 
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches. Fill cells are left out of the netlist.
-write_db  [file join $pnr_dir eco.odb]
-write_def [file join $pnr_dir eco.def]
+write_db  [file join $pnr_dir final.odb]
+write_def [file join $pnr_dir final.def]
 set fill_masters {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -358,10 +358,10 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $fill_masters [file join $pnr_dir eco.v]
+write_verilog -remove_cells $fill_masters [file join $pnr_dir final.v]
 
 extract_parasitics -ext_model_file $rules_file
-write_spef [file join $pnr_dir eco.spef]
+write_spef [file join $pnr_dir final.spef]
 
 # ============================================================================
 # Report

@@ -409,12 +409,16 @@ def check_port_hold(path, corner):
 def check_spares(list_path, report_path):
     passed = False
     reported = None
+    free = used = None
     with open(report_path) as handle:
         for line in handle:
             passed = passed or line.startswith("SPARE REPORT PASSED")
             match = re.match(r"^spare cells\s+(\d+) of", line)
             if match:
                 reported = int(match.group(1))
+            match = re.match(r"^free spares\s+(\d+) of .*, (\d+) used by the ECO", line)
+            if match:
+                free, used = int(match.group(1)), int(match.group(2))
     if not passed:
         miss("bta_spares.rpt: the spare report did not pass")
     if reported is None:
@@ -433,9 +437,15 @@ def check_spares(list_path, report_path):
             listed += 1
     if "checks passed" not in header:
         miss("bta.spares: the list does not say that its checks passed")
-    if reported is not None and listed != reported:
-        miss(f"bta.spares: {listed} spares listed, the report counts {reported}")
-    print(f"bta.spares: {listed} spares listed, report {'passed' if passed else 'not passed'}")
+    # After an ECO the list holds the free spares only.
+    if free is not None and reported is not None and free + used != reported:
+        miss(f"bta_spares.rpt: {free} free and {used} used spares, but {reported} in all")
+    expected = reported if free is None else free
+    if expected is not None and listed != expected:
+        miss(f"bta.spares: {listed} spares listed, the report counts {expected}"
+             f"{'' if free is None else ' free'}")
+    print(f"bta.spares: {listed} spares listed{'' if used is None else f', {used} used by the ECO'},"
+          f" report {'passed' if passed else 'not passed'}")
 
 
 # ============================================================================

@@ -8,6 +8,7 @@ set database  [env_or SPARE_DB [stage_file final odb]]
 set list_file [env_or SPARE_LIST [stage_file $design spares]]
 set reach     [env_or SPARE_REACH 15.0]
 set stage     [env_or SPARE_STAGE final]
+set used_file [env_or SPARE_USED ""]
 set spread    12.0
 
 if {$stage ni {final placed}} {
@@ -22,6 +23,60 @@ if {![file exists $database]} {
     puts "spare_report: no database $database"
     exit 2
 }
+
+# ============================================================================
+# Spares used by an ECO
+# ============================================================================
+
+# The ECO plan is read as it stands. Every spare_* instance named on an
+# untie line or at either end of a connect line counts as used.
+set used_lines [dict create]
+set used_pins  [dict create]
+if {$used_file ne ""} {
+    if {![file exists $used_file]} {
+        puts "spare_report: no used-spare list $used_file"
+        exit 2
+    }
+    if {[catch {
+        set handle [open $used_file r]
+        set text [read $handle]
+        close $handle
+    } message]} {
+        puts "spare_report: cannot read the used-spare list $used_file: $message"
+        exit 2
+    }
+    set line_number 0
+    foreach line [split $text \n] {
+        incr line_number
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        } elseif {[regexp {^\s*untie\s+(\S+)\s+(\S+)\s*$} $line -> pin tie_net]} {
+            set pins [list $pin]
+        } elseif {[regexp {^\s*connect\s+(\S+)\s+->\s+(\S+)\s*$} $line -> driver load]} {
+            set pins [list $driver $load]
+        } else {
+            puts "spare_report: $used_file line $line_number is no comment, untie or connect line: '[string trim $line]'"
+            exit 2
+        }
+        foreach pin $pins {
+            if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
+                puts "spare_report: $used_file line $line_number names '$pin', which is not an instance pin"
+                exit 2
+            }
+            if {[string match spare_* $inst_name]} {
+                if {![dict exists $used_lines $inst_name]} {
+                    dict set used_lines $inst_name $line_number
+                }
+                dict lappend used_pins $inst_name $pin_name
+            }
+        }
+    }
+    if {[dict size $used_lines] == 0} {
+        puts "spare_report: $used_file names no spare cell"
+        exit 2
+    }
+}
+
 if {[catch {open_database $database} message]} {
     puts "spare_report: cannot read $database: $message"
     exit 2
@@ -123,6 +178,31 @@ foreach inst [[block] getInsts] {
     set placed_area [expr {$placed_area + [cell_area $master]}]
     if {!$spare} {
         lappend cells [concat [centre $inst] [list $name]]
+    }
+}
+
+# Used spares in the database
+set spare_of [dict create]
+dict for {cluster kinds} $clusters {
+    dict for {kind inst} $kinds {
+        dict set spare_of [$inst getName] [list $cluster $kind $inst]
+    }
+}
+dict for {name line} $used_lines {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        puts "spare_report: $used_file line $line names $name, which is not in $database"
+        exit 2
+    }
+    if {![dict exists $spare_of $name]} {
+        puts "spare_report: $used_file line $line names $name, which is no spare of a known cluster and kind"
+        exit 2
+    }
+    foreach pin [lsort -unique [dict get $used_pins $name]] {
+        if {[$inst findITerm $pin] eq "NULL"} {
+            puts "spare_report: $used_file names pin $pin of $name ([[$inst getMaster] getName]), which it lacks"
+            exit 2
+        }
     }
 }
 
@@ -242,7 +322,11 @@ dict for {cluster kinds} $clusters {
 set grid_clusters {}
 set centres [dict create]
 puts "spare clusters of $database, stage $stage"
-puts [format "%-12s %10s %10s %6s  %s" cluster "x um" "y um" cells "flop clock"]
+if {$used_file eq ""} {
+    puts [format "%-12s %10s %10s %6s  %s" cluster "x um" "y um" cells "flop clock"]
+} else {
+    puts [format "%-12s %10s %10s %6s %6s %6s  %s" cluster "x um" "y um" cells used free "flop clock"]
+}
 foreach cluster [lsort [dict keys $clusters]] {
     set kinds [dict get $clusters $cluster]
     set x 0.0
@@ -258,7 +342,18 @@ foreach cluster [lsort [dict keys $clusters]] {
     if {$cluster ne "spare_reg"} {
         lappend grid_clusters [list $x $y $cluster]
     }
-    puts [format "%-12s %10.3f %10.3f %6d  %s" $cluster $x $y [dict size $kinds] [dict get $clock_shown $cluster]]
+    if {$used_file eq ""} {
+        puts [format "%-12s %10.3f %10.3f %6d  %s" $cluster $x $y [dict size $kinds] [dict get $clock_shown $cluster]]
+        continue
+    }
+    set used 0
+    dict for {kind inst} $kinds {
+        if {[dict exists $used_lines [$inst getName]]} {
+            incr used
+        }
+    }
+    puts [format "%-12s %10.3f %10.3f %6d %6d %6d  %s" $cluster $x $y [dict size $kinds] $used \
+        [expr {[dict size $kinds] - $used}] [dict get $clock_shown $cluster]]
 }
 
 # ============================================================================
@@ -285,9 +380,46 @@ set count_share [expr {$placed_cells > 0 ? 100.0 * $spare_count / $placed_cells 
 set area_share  [expr {$placed_area > 0 ? 100.0 * $spare_area / $placed_area : 0.0}]
 puts ""
 puts [format "spare cells  %6d of %6d placed standard cells (%.2f%%)" $spare_count $placed_cells $count_share]
+if {$used_file ne ""} {
+    set free_count [expr {$spare_count - [dict size $used_lines]}]
+    puts [format "free spares  %6d of %6d placed standard cells (%.2f%%), %d used by the ECO" $free_count \
+        $placed_cells [expr {$placed_cells > 0 ? 100.0 * $free_count / $placed_cells : 0.0}] [dict size $used_lines]]
+}
 puts [format "spare area   %8.1f um2 of %8.1f um2 of standard-cell area (%.2f%%)" \
     $spare_area $placed_area $area_share]
 puts "  both totals leave out $left_out cells: FILLER*, TAPCELL*, DECAP* and macros"
+
+# ============================================================================
+# Spares used by the ECO
+# ============================================================================
+
+if {$used_file ne ""} {
+    set used_clusters {}
+    puts ""
+    puts "spares used by ECO, from $used_file"
+    puts [format "  %-22s %-22s %-12s %-24s %s" spare master cluster "output net" "input nets"]
+    foreach name [lsort [dict keys $used_lines]] {
+        lassign [dict get $spare_of $name] cluster kind inst
+        lappend used_clusters $cluster
+        set outputs {}
+        set inputs  {}
+        foreach iterm [signal_pins $inst] {
+            set net [net_name $iterm]
+            if {$net eq ""} {
+                set net -
+            }
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend inputs "[[$iterm getMTerm] getName]=$net"
+            } else {
+                lappend outputs $net
+            }
+        }
+        puts [format "  %-22s %-22s %-12s %-24s %s" $name [[$inst getMaster] getName] $cluster \
+            [join $outputs] [join $inputs]]
+    }
+    puts "  [dict size $used_lines] spares used in [llength [lsort -unique $used_clusters]] clusters,\
+$free_count of $spare_count free"
+}
 
 # ============================================================================
 # Reach
@@ -454,15 +586,42 @@ foreach cluster [lsort [dict keys $clusters]] {
         if {$kind in {tielo sdff}} {
             continue
         }
+        set name [$inst getName]
+        if {[dict exists $used_lines $name]} {
+            continue
+        }
         foreach iterm [signal_pins $inst] {
             set pin [[$iterm getMTerm] getName]
             set net [net_name $iterm]
             if {[$iterm getIoType] eq "INPUT"} {
                 if {$net ne $tie_name} {
-                    miss "spare [$inst getName] input $pin is on '$net', not $tie_name"
+                    miss "spare $name input $pin is on '$net', not $tie_name"
                 }
             } elseif {$net ne ""} {
-                miss "spare [$inst getName] output $pin drives net $net"
+                miss "spare $name output $pin drives net $net"
+            }
+        }
+    }
+
+    # Used logic spares: inputs tied or driven, outputs loaded
+    dict for {kind inst} $kinds {
+        set name [$inst getName]
+        if {$kind in {tielo sdff} || ![dict exists $used_lines $name]} {
+            continue
+        }
+        foreach iterm [signal_pins $inst] {
+            set pin [[$iterm getMTerm] getName]
+            set net [net_name $iterm]
+            if {[$iterm getIoType] eq "INPUT"} {
+                if {$net eq ""} {
+                    miss "used spare $name input $pin is unconnected"
+                } elseif {$net ne $tie_name && [other_ends $iterm] == 0} {
+                    miss "used spare $name input $pin is on '$net', which nothing drives"
+                }
+            } elseif {$net eq ""} {
+                miss "used spare $name output $pin drives no net"
+            } elseif {[other_ends $iterm] == 0} {
+                miss "used spare $name output $pin drives net $net, which nothing loads"
             }
         }
     }
@@ -488,8 +647,14 @@ foreach cluster [lsort [dict keys $clusters]] {
     }
 
     set d_net [net_name [dict get $pins D]]
-    if {$d_net ne $tie_name} {
-        miss "$flop_name D is on '$d_net', not $tie_name"
+    if {![dict exists $used_lines $flop_name]} {
+        if {$d_net ne $tie_name} {
+            miss "$flop_name D is on '$d_net', not $tie_name"
+        }
+    } elseif {$d_net eq ""} {
+        miss "used spare $flop_name D is unconnected"
+    } elseif {$d_net ne $tie_name && [other_ends [dict get $pins D]] == 0} {
+        miss "used spare $flop_name D is on '$d_net', which nothing drives"
     }
 
     set clk_pin [dict get $pins CLK]
@@ -552,8 +717,12 @@ if {[catch {
     set handle [open $list_file w]
     puts $handle "# $design spare cells for the next ECO, read from $database at stage $stage"
     puts $handle "# $verdict"
+    if {$used_file ne ""} {
+        puts $handle "# [dict size $used_lines] spares used by the ECO in $used_file are left out"
+    }
     puts $handle "# location is the lower-left corner of the cell in um"
     puts $handle [format "# %-22s %-22s %-12s %10s %10s  %s" instance master cluster x y orientation]
+    set written 0
     foreach cluster [lsort [dict keys $clusters]] {
         set kinds [dict get $clusters $cluster]
         foreach {kind base} [cluster_kinds $cluster] {
@@ -561,6 +730,10 @@ if {[catch {
                 continue
             }
             set inst [dict get $kinds $kind]
+            if {[dict exists $used_lines [$inst getName]]} {
+                continue
+            }
+            incr written
             set box [$inst getBBox]
             puts $handle [format "  %-22s %-22s %-12s %10.3f %10.3f  %s" [$inst getName] \
                 [[$inst getMaster] getName] $cluster [microns [$box xMin]] [microns [$box yMin]] \
@@ -572,7 +745,11 @@ if {[catch {
     puts "spare_report: cannot write $list_file: $message"
     exit 2
 }
-puts "wrote $list_file: $spare_count spares, $verdict"
+if {$used_file eq ""} {
+    puts "wrote $list_file: $spare_count spares, $verdict"
+} else {
+    puts "wrote $list_file: $written spares, [dict size $used_lines] used left out, $verdict"
+}
 
 # ============================================================================
 # Result
