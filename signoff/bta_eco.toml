@@ -26,7 +26,7 @@ gds   = "$layout/final.gds"
 # ============================================================================
 
 [frozen]
-start  = "$base/final.odb"
+start  = "$base/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "release 1.2 is a metal-only change on the routed release 1.1 layout, made on its spare cells"
 
@@ -66,8 +66,3 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 50
-
-# The outline of release 1.1, kept by the change.
-[[goal]]
-figure = "die_area_um2"
-max = 41300
