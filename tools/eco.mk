@@ -189,3 +189,34 @@ eco-layout-equivalence: $(ECO_PNR_DIR)/final.odb eco-synth
 	    echo "eco-layout-equivalence: the proof against release 1.1 gave exit $$status, not 1" >&2; exit 1; fi; \
 	grep -h 'Verdict' $(ECO_PNR_DIR)/eqcheck_base/eqcheck.out; \
 	echo "eco-layout-equivalence: the changed netlist differs from release 1.1, as it must"
+
+# Nets and paths of the plan on the release 1.1 layout and on the change,
+# at SS, each on the parasitics of its sign-off run when given, else on the
+# router's extraction.
+ECO_REPORT_DIR       := $(BUILD)/eco_report
+ECO_REPORT_BASE_SPEF ?=
+ECO_REPORT_SPEF      ?=
+
+.PHONY: eco-report
+
+eco-report: $(ECO_PNR_DIR)/final.odb
+	@mkdir -p $(ECO_REPORT_DIR)
+	set -o pipefail; REPORT_DB=$(PNR_DIR)/final.odb REPORT_SPEF=$(ECO_REPORT_BASE_SPEF) REPORT_PLAN=$(ECO_PLAN) \
+	    $(LAYPNR) -exit scripts/eco_report.tcl 2>&1 | grep -v '^\[INFO' | tee $(ECO_REPORT_DIR)/base_ss.rpt
+	set -o pipefail; REPORT_DB=$(ECO_PNR_DIR)/final.odb REPORT_SPEF=$(ECO_REPORT_SPEF) REPORT_PLAN=$(ECO_PLAN) \
+	    $(LAYPNR) -exit scripts/eco_report.tcl 2>&1 | grep -v '^\[INFO' | tee $(ECO_REPORT_DIR)/eco_ss.rpt
+
+# The changed layout drawn by OpenROAD, the changed nets marked over it,
+# and a zoom on the east channel where the change lies.
+ECO_ZOOM_BOX := 150,55,200,125
+
+.PHONY: eco-picture
+
+$(ECO_PNR_DIR)/bta_final.png: $(ECO_PNR_DIR)/final.odb flow/draw.tcl
+	set -o pipefail; PNR_DIR=$(ECO_PNR_DIR) DRAW_STAGE=final QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/draw.tcl 2>&1 | tail -n 5
+
+eco-picture: $(ECO_PNR_DIR)/bta_final.png scripts/mark_eco_nets.py
+	$(PYTHON_EXE) scripts/mark_eco_nets.py $< $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/eco_idle.rpt \
+	    $(ECO_PNR_DIR)/bta_eco_nets.png $(ECO_ZOOM_BOX) $(ECO_PNR_DIR)/bta_eco_nets_east.png
+	$(PYTHON) scripts/shrink_png.py $(ECO_PNR_DIR)/bta_eco_nets.png $(ECO_PNR_DIR)/bta_eco_nets_small.png 2
