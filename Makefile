@@ -39,7 +39,7 @@ SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   := $(BUILD)/signoff/$(basename $(notdir $(CONFIG)))
 
-.PHONY: all test check-spef check-bad-spef drc-samples drc-eco picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
+.PHONY: all test check-spef check-bad-spef drc-samples drc-eco drc-eco-window check-bad-drc-window picture vt-share vt-share-final route-slack scan-shift-final xcheck-all model vectors bench-signoff early-signoff signoff-quick signoff clean
 
 all: place
 
@@ -165,9 +165,17 @@ drc-samples: $(LAYOUT_DIR)/final.gds
 # Release 1.2: every window of 10 um that a net of the change crosses, with
 # its old or its new wiring, must be checked on the changed layout. A draw
 # depends on its seed and the die alone, so the seeds are fixed: with the
-# whole run's draw they cover those windows (run r17). Each draw must pass,
-# and the window list names the draw that checked each window.
-DRC_ECO_SEEDS ?= 1 2 3 4 5 6 7 8
+# whole run's draw they cover those windows but the ones that no draw
+# reaches (run r17). Each draw must pass, and the window list names the
+# draw that checked each window.
+DRC_ECO_SEEDS    ?= 4 5 7 28 41 72 79
+
+# Window 17,16 holds fill and five cells, and no draw of 136 seeds took it.
+# The kit's deck on a clip of it, from the base and from the change, stands
+# in: the change may add no marker there.
+DRC_ECO_STAND_IN ?= 17,16
+DRC_WINDOW_DIR   := $(BUILD)/drc_window
+DRC_DECK         := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 
 drc-eco: $(BUILD)/eco_pnr/final.gds
 	@test "$(RELEASE)" = 1.2 || { echo "drc-eco: RELEASE is $(RELEASE), not 1.2" >&2; exit 1; }
@@ -185,8 +193,45 @@ drc-eco: $(BUILD)/eco_pnr/final.gds
 	done; \
 	$(PYTHON_EXE) scripts/drc_windows.py $(DIE_SIZE) $$folders > $(BUILD)/drc_windows_eco.log || \
 	    { cat $(BUILD)/drc_windows_eco.log; exit 1; }; \
-	set -o pipefail; $(PYTHON_EXE) scripts/eco_windows.py $(DIE_SIZE) $(BUILD)/eco_pnr/eco_idle.rpt \
-	    $(BUILD)/eco_pnr/final.def $(BUILD)/pnr/final.def $$folders | tee $(BUILD)/eco_windows.log
+	status=0; $(PYTHON_EXE) scripts/eco_windows.py $(DIE_SIZE) $(BUILD)/eco_pnr/eco_idle.rpt \
+	    $(BUILD)/eco_pnr/final.def $(BUILD)/pnr/final.def $$folders > $(BUILD)/eco_windows.log || status=$$?; \
+	cat $(BUILD)/eco_windows.log; test $$status -le 1 || exit 1; \
+	unchecked=$$(awk '$$1 ~ /^[0-9]+,[0-9]+$$/ && / not checked / {print $$1}' $(BUILD)/eco_windows.log); \
+	for window in $$unchecked; do \
+	    case " $(DRC_ECO_STAND_IN) " in *" $$window "*) ;; \
+	    *) echo "drc-eco: window $$window is not checked and has no stand-in" >&2; exit 1 ;; esac; done; \
+	if [ -n "$$unchecked" ]; then $(MAKE) --no-print-directory drc-eco-window DRC_ECO_STAND_IN="$$unchecked"; fi; \
+	echo "drc-eco: every changed window checked, $$(echo $$unchecked | wc -w) by the stand-in"
+
+# The stand-in for each window of DRC_ECO_STAND_IN.
+define drc_window_deck
+	$(KLAYOUT) -b -r $(DRC_DECK) -rd in_gds=$(abspath $(1))/base.gds -rd report_file=$(abspath $(1))/base.lyrdb \
+	    > $(1)/base.log 2>&1 & \
+	$(KLAYOUT) -b -r $(DRC_DECK) -rd in_gds=$(abspath $(1))/changed.gds -rd report_file=$(abspath $(1))/changed.lyrdb \
+	    > $(1)/changed.log 2>&1 & wait
+endef
+
+drc-eco-window: $(BUILD)/eco_pnr/final.gds $(BUILD)/pnr/final.gds
+	@failed=0; for window in $(DRC_ECO_STAND_IN); do \
+	    folder=$(DRC_WINDOW_DIR)/$$(echo $$window | tr , _); rm -rf $$folder; \
+	    $(PYTHON_EXE) scripts/drc_window_diff.py clip $(DIE_SIZE) $$window $(BUILD)/pnr/final.gds \
+	        $(BUILD)/eco_pnr/final.gds $$folder || exit 1; \
+	    $(call drc_window_deck,$$folder); \
+	    $(PYTHON_EXE) scripts/drc_window_diff.py compare $(DIE_SIZE) $$window $$folder || failed=1; \
+	done; test $$failed -eq 0
+
+# The stand-in must fail on a changed clip with an M4 square under the
+# layer's width, and name its rules.
+check-bad-drc-window: $(BUILD)/eco_pnr/final.gds $(BUILD)/pnr/final.gds
+	@folder=$(DRC_WINDOW_DIR)/bad_clip; bad=$(DRC_WINDOW_DIR)/bad; rm -rf $$folder $$bad; \
+	$(PYTHON_EXE) scripts/drc_window_diff.py clip $(DIE_SIZE) 17,16 $(BUILD)/pnr/final.gds \
+	    $(BUILD)/eco_pnr/final.gds $$folder || exit 1; \
+	$(PYTHON_EXE) scripts/drc_window_diff.py plant $(DIE_SIZE) 17,16 $$folder $$bad || exit 1; \
+	$(call drc_window_deck,$$bad); \
+	status=0; $(PYTHON_EXE) scripts/drc_window_diff.py compare $(DIE_SIZE) 17,16 $$bad > $$bad/compare.log || status=$$?; \
+	cat $$bad/compare.log; \
+	test $$status -eq 1 || { echo "drc_window_diff gave $$status, not 1, on a planted M4 square" >&2; exit 1; }; \
+	grep -qE '^  M4\.W\.1 +0 +1 +1$$' $$bad/compare.log || { echo "drc_window_diff did not name M4.W.1" >&2; exit 1; }
 
 # ============================================================================
 # Hand-off netlist and parasitics
@@ -214,7 +259,7 @@ check-bad-spef: handoff-views
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack spare-report check-bad-spares check-bad-spares-eco reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final eco-bench eco-bench-base eco-equivalence check-handoff-views eco-layout-equivalence check-bad-handoff check-bad-handoff-signoff check-bad-spef
+TEST_STEPS := model vectors bench-signoff bench-rows bench-queues bench-queues-bad place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack spare-report check-bad-spares check-bad-spares-eco reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final eco-bench eco-bench-base eco-equivalence check-handoff-views eco-layout-equivalence check-bad-drc-window check-bad-handoff check-bad-handoff-signoff check-bad-spef
 
 test:
 	@passed=0; failed=0; names=""; \
