@@ -31,9 +31,9 @@ IR_FILES = [f"signoff/ir/{net}.{kind}" for net in ("VDD", "VSS") for kind in ("l
 SIGNOFF_FILES = ["signoff/report.json"] + [f"bta_{corner}.spef" for corner in CORNERS] + (
     TIMING_FILES + IR_FILES)
 
-# Keys of the routed layout in the sign-off report's inputs.
-RUN_GDS = "build/pnr/final.gds"
-RUN_DEF = "build/pnr/final.def"
+# Folder of the routed layout in the sign-off report's inputs, when the
+# DEF's own folder is not among them.
+RUN_LAYOUT = "build/pnr"
 
 # The specification's limits, from the committed limits file.
 LIMITS_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff",
@@ -501,7 +501,13 @@ def check_run(report_path, gds_path, def_path, label="signoff/report.json"):
     if report.get("not_run"):
         miss(f"{label}: checks not run: {names(report['not_run'])}")
     inputs = report.get("inputs", {})
-    for key, path, kind in ((RUN_GDS, gds_path, "GDS"), (RUN_DEF, def_path, "DEF")):
+
+    # A run of a changed layout also names its start, so the layout is
+    # looked up by the folder of the DEF given.
+    layout = os.path.relpath(os.path.dirname(os.path.abspath(def_path)))
+    if f"{layout}/final.def" not in inputs:
+        layout = RUN_LAYOUT
+    for key, path, kind in ((f"{layout}/final.gds", gds_path, "GDS"), (f"{layout}/final.def", def_path, "DEF")):
         if key not in inputs:
             miss(f"{label}: the run names no {key}")
         elif not os.path.isfile(path) or inputs[key] != sha256(path):
