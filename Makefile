@@ -165,14 +165,14 @@ drc-samples: $(LAYOUT_DIR)/final.gds
 # Release 1.2: every window of 10 um that a net of the change crosses, with
 # its old or its new wiring, must be checked on the changed layout. A draw
 # depends on its seed and the die alone, so the seeds are fixed: with the
-# whole run's draw they cover those windows but the ones that no draw
-# reaches (run r17). Each draw must pass, and the window list names the
-# draw that checked each window.
-DRC_ECO_SEEDS    ?= 4 5 7 28 41 72 79
+# whole run's draw they cover those windows (run r17). Each draw must pass,
+# and the window list names the draw that checked each window.
+DRC_ECO_SEEDS    ?= 4 5 28 41 79 102 160
 
-# Window 17,16 holds fill and five cells, and no draw of 136 seeds took it.
-# The kit's deck on a clip of it, from the base and from the change, stands
-# in: the change may add no marker there.
+# Window 17,16 holds fill and five cells, and only seed 160 of the first 160
+# draws it. A window that the seeds leave unchecked may be named here: the
+# kit's deck on a clip of it, from the base and from the change, then stands
+# in, and the change may add no marker there.
 DRC_ECO_STAND_IN ?= 17,16
 DRC_WINDOW_DIR   := $(BUILD)/drc_window
 DRC_DECK         := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
