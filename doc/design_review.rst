@@ -111,41 +111,49 @@ D6   The clock trim is not checked again after    low      The clock report chec
      clocks, and the tree stage aims the SRAMs             extraction, and on the sign-off command's    ``make clock-report-signoff`` in
      55 ps before the latest flop, the ECO 50 ps.          own. The ECO's 50 ps sets the final          ``make signoff``; runs r09 to r11.
                                                            schedule.
-E1   No net carries "writes waiting": it is an    medium   Each region's signals are ORed in a nearby   Release 1.2: the ECO's run record gives each
-     OR of about 18 flops at both edge channels            cluster and each leg carried by spare        leg's length, transition and slack at SS,
-     and the south pins, 100 to 200 um from the            buffers, budgeted on the 1.1 placement       and the sign-off command's electrical and
-     status hold register. One NOR2 driving a              before the spares are chosen.                slack checks run on the ECO layout: not yet
-     180 um leg leaves about 350 ps of                                                                  covered. The budget on the 1.1 layout
-     transition, over the 320 ps limit.                                                                 (``scripts/eco_budget.tcl``) found the 18
-                                                                                                        flops in one part of the east channel and
-                                                                                                        legs of at most 151 um with 177 ps of
-                                                                                                        transition at most (estimates).
-E2   Bit 7 of the captured read word is both      medium   The gate goes where ``status_idle`` enters   Release 1.2: a bench case that reads a
-     ``STATUS.idle`` and bit 7 of each conflict            the read mux, or is qualified by the STATUS  conflict counter above 127 while writes
-     counter; gating the register's input makes            address decode; the crossings check must     wait, equivalence of the ECO netlist to the
-     a count of 200 read as 72 while writes                still pass.                                  changed RTL, the crossings check. The bench
-     wait.                                                                                              run ``counters`` (``make eco-bench``) passes
-                                                                                                        on the patched copy, fails on release 1.1,
-                                                                                                        and failed on a trial copy that gated every
-                                                                                                        bit 7; the ECO netlist's proof: not yet
-                                                                                                        covered.
+E1   No net carries "writes waiting": it is an    medium   Each region's signals are ORed in a nearby   Run r16 (``make eco-report`` on the
+     OR of about 18 flops at both edge channels            cluster and each leg carried by spare        command's extraction at SS) gives each leg's
+     and the south pins, 100 to 200 um from the            buffers, budgeted on the 1.1 placement       length, transition and slack: the 18 flops
+     status hold register. One NOR2 driving a              before the spares are chosen.                lie in the east channel, the longest new net
+     180 um leg leaves about 350 ps of                                                                  is 77.6 um, the worst transition 162.6 ps
+     transition, over the 320 ps limit.                                                                 (320 ps), the worst new path +203.4 ps of
+                                                                                                        setup and +177.5 ps of hold, with no
+                                                                                                        repeater needed; the command's electrical
+                                                                                                        and slack checks passed on the ECO layout
+                                                                                                        (r16).
+E2   Bit 7 of the captured read word is both      medium   The gate goes where ``status_idle`` enters   The bench run ``counters`` reads CONFLICTS3
+     ``STATUS.idle`` and bit 7 of each conflict            the read mux, or is qualified by the STATUS  above 127 while writes wait: it passes on
+     counter; gating the register's input makes            address decode; the crossings check must     release 1.2, fails on release 1.1, and
+     a count of 200 read as 72 while writes                still pass.                                  failed on a trial copy that gated every bit
+     wait.                                                                                              7. The ECO netlist is proved equal to the
+                                                                                                        patched RTL and shown to differ from release
+                                                                                                        1.1's RTL (``make eco-layout-equivalence``),
+                                                                                                        and the command's equiv, rtl and crossings
+                                                                                                        checks passed on it (r16).
 E3   A spare flop on its nearest leaf sits behind medium   Spare flops on the ungated ``clk`` net       ``make clock-report`` lists the spare flops
      a queue entry's clock gate, so a fix that             before the tree, clock, scan-in and          as sinks of each clock and fails on one
      uses it updates only when that entry is               scan-enable connected and only data tied;    behind a clock gate (``make
      written; tying every input ties scan enable           one ``clk_reg`` spare flop in that clock's   check-bad-clock``); the scan shift through
      too; with no ``clk_reg`` spare a fix in the           chain beside the register block.             every chain on the routed netlist (run r13).
      register handshake has none.
-E4   The sign-off run checks 87 of 432 DRC        medium   For release 1.1, at most twelve seeded       ``make drc-samples`` on the 1.1 layout,
-     windows, and the ECO's legs cross 20 to 40            draws, stopping after three in a row that    with the windows never checked listed (run
-     windows that no draw may have checked. Draws          add no window; for the ECO, draws until      r14). The ECO's draws until its windows are
-     are not uniform, so drawing until all are             every window that a changed net crosses is   covered: release 1.2, not yet covered.
-     covered has no bound.                                 checked.
-E5   A release with ``--release`` compares with   medium   Each release has a run with ``--record`` and The release records of 1.1 (runs r13 and
-     a record that only a separate ``--record``            one with ``--release`` from a clean clone;   r15); the CI step count and time in the
-     run writes; the ECO needs a locked limits             the locked ``bta_eco.limits.toml``; CI runs  README. Release 1.2's record and CI split:
-     file of its own name; CI cannot take the              the ECO's routing only if it fits in about   not yet covered.
-     ECO's detailed route on top of the base               30 minutes.
-     flow.
+E4   The sign-off run checks 87 of 432 DRC        medium   For release 1.1, at most twelve seeded       ``make drc-samples`` on the 1.1 layout (run
+     windows, and the ECO's legs cross 20 to 40            draws, stopping after three in a row that    r14). For release 1.2, the draws depend on
+     windows that no draw may have checked. Draws          add no window; for the ECO, draws until      the seed alone, so the windows each seed
+     are not uniform, so drawing until all are             every window that a changed net crosses is   cuts chose seven seeds that, with the whole
+     covered has no bound.                                 checked.                                     run's draw, check all 41 windows that the
+                                                                                                        changed nets cross; ``make drc-eco`` lists
+                                                                                                        each window with its draw (run r17). One
+                                                                                                        window, mostly fill, came up only at seed
+                                                                                                        160; a clip of it checked by the kit's deck
+                                                                                                        stands in for such a window
+                                                                                                        (``make drc-eco-window``).
+E5   A release with ``--release`` compares with   medium   Each release has a run with ``--record`` and Release 1.1: runs r13 and r15. Release 1.2:
+     a record that only a separate ``--record``            one with ``--release`` from a clean clone;   the record run r16 and the release run r18
+     run writes; the ECO needs a locked limits             the locked ``bta_eco.limits.toml``; CI runs  from a clean clone, both on
+     file of its own name; CI cannot take the              the ECO's routing only if it fits in about   ``signoff/bta_eco.toml`` with its locked
+     ECO's detailed route on top of the base               30 minutes.                                  limits. CI runs the ECO's routing, GDS and
+     flow.                                                                                              checks beside the base flow; the step count
+                                                                                                        and time are in the README.
 ==== ============================================ ======== ============================================ ============================================
 
 3 Open points

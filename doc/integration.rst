@@ -8,17 +8,23 @@ Seiana-BTA ray box-test array: integration notes
 
 ``bta`` is handed over as one hard macro of 231.660 x 178.200 um with its
 signal pins on M5 and its supply pins on M9. These notes give the top what
-it needs to place, route, time and power the block, release 1.1. Figures
-name the run that made them (``runs/runs.rst``): run r13 made the layout of
-release 1.1 and its record sign-off run, and r15, the release run, rebuilt
-that layout from a clean clone. Figures of the macros' paths and power rest
-on their typical-only views and are estimates.
+it needs to place, route, time and power the block, release 1.2. Release
+1.2 is release 1.1 with one change of function made in metal only on its
+spare cells: idle in STATUS now covers accepted writes (section 10). Its
+cells, places, pins, clock tree, power grid and base layers are release
+1.1's. Figures name the run that made them (``runs/runs.rst``): run r13
+made the layout of release 1.1, run r16 made the change and its record
+sign-off run, and r18, the release run, rebuilt both from a clean clone.
+Figures of r13 stand where the change leaves them as they were, which
+r16 shows. Figures of the macros' paths and power rest on their
+typical-only views and are estimates.
 
 1 Hand-off package
 ==================
 
-``make handoff`` builds the package into ``build/handoff/`` from the signed-off
-layout (``build/pnr/final.*``), the committed files and the whole sign-off run
+``make handoff`` builds the package into ``build/handoff_1.2/`` from the
+signed-off layout (``build/eco_pnr/final.*``, the change on the release 1.1
+layout in ``build/pnr``), the committed files and the whole sign-off run
 of that layout (``make signoff``). Nothing in it is committed. A file is
 made again only when its own inputs change.
 
@@ -397,12 +403,42 @@ logic spare's output is open. The spare flops hang on the ungated tree of
 their clock as free sinks (section 2.1 counts them), with scan enable
 connected and only their data input tied, and they are links of the scan
 chains. The cells are fixed, and the logic spares, ties and tie nets are
-kept from every repair. ``bta.spares`` gives each spare's name, master,
-cluster and place, and ``bta_spares.rpt`` the report that checked them.
+kept from every repair. ``bta.spares`` gives each free spare's name,
+master, cluster and place, and ``bta_spares.rpt`` the report that checked
+them. The change of release 1.2 used 19 logic spares in clusters
+``spare_08_04`` to ``spare_09_05`` of the east channel; the report lists
+them apart, and the list for the next change holds the other 1,318.
 
 A metal-only change uses spares and tie cells alone: it reconnects their
 pins and reroutes signal wires and vias, and adds, removes, moves and
 resizes no cell. A leg longer than about one cluster pitch takes the
 buffers of the clusters on its way as repeaters, to stay within the
 library's transition limit.
+
+10 Idle and stopping the clock
+==============================
+
+Bit 7 of STATUS (address 1), idle, is set when the node queue is empty, no
+node is in progress, no result is pending and no accepted ray load or tmax
+update waits for its bank (*Seiana-BTA ray box-test array: interface*,
+section 6.2). In release 1.1 idle did not look at the writes, and it was
+right only while a register access outlasted the write backlog, which holds
+at 1.45 GHz but not below about 0.9 GHz.
+
+From release 1.2 a STATUS read that returns idle shows that every ray load
+and tmax update accepted before the core took the read has reached the
+ray-state memories, at any ratio of ``clk`` to ``clk_reg``. The shader core
+may therefore stop ``clk`` or assert ``rst_n`` once it reads idle with no
+node, ray or tmax transfer of its own outstanding, and no accepted write is
+lost. A transfer that the core starts after the read is not covered, so the
+core must hold its ports quiet from the read to the stop. The conflict
+counters (CONFLICTS0 to 3) read as in release 1.1.
+
+The change adds no flop, port or timing exception. Its paths end at the
+core's read-hold register on ``clk``, and the register-port crossing is as
+in release 1.1. The abstract and pins are unchanged. The timing views
+differ from release 1.1's by at most 1.5 ps, on the setup and hold arcs of
+a few ``ray_data`` bits whose wires run beside the rerouted nets, and the
+worst input hold with no driver is +1.72 ps at SS (``ray_data``, +1.74 ps
+in release 1.1), in run r16.
 

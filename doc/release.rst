@@ -3,10 +3,72 @@ Seiana-BTA ray box-test array: release notes
 =============================================
 
 .. ---------------------------------------------------------------------------
-.. release.rst    Release notes of bta 1.1 and 1.0
+.. release.rst    Release notes of bta 1.2, 1.1 and 1.0
 .. ---------------------------------------------------------------------------
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of ``bta`` is the product's first change made in metal only.
+Idle in STATUS now covers accepted writes, and the change is made on the
+spare cells of release 1.1, whose cells, places, clock tree, power grid,
+pins and base layers it keeps. The RTL, specification and testbench of
+release 1.1 stay as they are, and the change stands as patches in ``eco/``
+that ``make`` applies to a copy (*Seiana-BTA ray box-test array: release
+1.2 change*). Its figures come from run r16 (*Seiana-BTA run r16: release
+1.2 change in metal only*), whose whole sign-off run of ``bta_eco`` with
+``--record`` said SIGNOFF PASS, from the DRC draws of run r17
+(*Seiana-BTA run r17: DRC over the changed windows*) and from run r18
+(*Seiana-BTA run r18: release 1.2 sign-off*), in which a clean clone ran
+``make signoff`` with the command's release bars.
+
+1.1 Changes from release 1.1
+----------------------------
+
+- Function: bit 7 of STATUS, idle, is set only when no accepted ray load or
+  tmax update waits for its bank in the pin registers, the channel
+  registers or a write queue, besides the conditions of release 1.1. A
+  STATUS read that returns idle now shows that every accepted write has
+  reached the ray-state memories at any ratio of the two clocks, so the
+  core may stop ``clk`` on it. The conflict counters read as before.
+- Layout: 19 logic spares in 6 clusters of the east channel form the OR of
+  the 18 flops that hold waiting writes and the gate on the STATUS arm of
+  the read mux. 41 connections, 19 new nets, 48 nets rerouted; no cell
+  added, removed, moved or resized.
+- Sign-off: the configuration ``signoff/bta_eco.toml`` with its locked
+  limits, a frozen table on the 1.1 layout, goals for the cells and nets
+  that the change may touch, and equivalence with the synthesis of the
+  patched RTL. ``make signoff`` signs off release 1.2; ``RELEASE=1.1``
+  selects release 1.1.
+- Hand-off: the package goes to ``build/handoff_1.2``. Its spare list holds
+  the 1,318 spares left free, and its spare report lists the 19 used.
+
+1.2 Closed
+----------
+
+- Every figure of release 1.1 holds on the changed layout: setup +13.7 ps
+  at SS, hold +3.3 ps at FF, port register skew 10.2 ps, ``clk`` skew
+  38.3 ps and insertion 379.3 ps at SS, IR drop 1.74%, 153.75 mW, SLVT
+  19.67%, DFM 0, 0 and 0, coverage 100% and 99.4%, mutants 96.7% and 100%.
+- The new paths have at least +203.4 ps of setup and +177.5 ps of hold at
+  SS, and the tapped flops keep at least +42.9 ps.
+- The idle and counters runs pass on release 1.2 and fail on release 1.1.
+  The changed netlist is proved equal to the patched RTL, and the same
+  proof fails against release 1.1's RTL at ``reg_rdata[7]``.
+- DRC: every one of the 41 windows of 10 um that the changed nets cross
+  was checked on the changed layout (run r17).
+
+1.3 Open
+--------
+
+- The open items of release 1.1 below stand, except that the spare set is
+  now 1,318 free cells.
+- The change's timing rests on the same typical-only macro views.
+- A gate on bit 7 of the whole read word would pass every run but
+  counters, which alone reads a conflict counter above 127 while writes
+  wait.
+
+2 Release 1.1
 =============
 
 Release 1.1 of ``bta`` is the spare-cell base of the product, commit
@@ -22,8 +84,8 @@ layout*), and from run r15 (*Seiana-BTA run r15: release 1.1 sign-off*), in
 which a clean clone of that commit ran ``make signoff`` with the command's
 release bars.
 
-2 Changes from release 1.0
-==========================
+2.1 Changes from release 1.0
+----------------------------
 
 - RTL, frozen at commit 388d967: the result output's round-robin select
   reads its row vectors padded to four rows, which clears the two
@@ -47,11 +109,11 @@ release bars.
   tree and after the detailed route, and a trunk jog repair that moves both
   ends of a run.
 
-3 Closed and open in release 1.1
-================================
+2.2 Closed and open in release 1.1
+----------------------------------
 
-3.1 Closed
-----------
+2.2.1 Closed
+~~~~~~~~~~~~
 
 - ``clk`` at 1.45 GHz at SS with OCV: setup +13.7 ps; hold +3.3 ps at FF in
   both modes; input hold with no port driver met at every corner.
@@ -70,8 +132,8 @@ release bars.
 - DRC, LVS, equivalence, crossings, coverage (100% lines, 99.4% branches)
   and mutants (96.7% and 100%) as the command judges them.
 
-3.2 Open
---------
+2.2.2 Open
+~~~~~~~~~~
 
 - The SRAM macros have typical-only views; every figure of their paths,
   their power and the IR drop is an estimate.
@@ -86,7 +148,7 @@ release bars.
 - The insertion delay is aimed by a router-to-sign-off offset of 7.1 ps;
   r13 showed 6.5 ps.
 
-4 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of ``bta`` is the one-row block (``ROWS`` = 1) of commit 98a333c:
@@ -98,7 +160,7 @@ the sign-off command's release bars: the command said SIGNOFF PASS (29
 checks passed, five had nothing to judge, nothing open) and the project's 10
 own checks passed. The clone rebuilt the layout of r11 exactly.
 
-4.1 Closed
+3.1 Closed
 ----------
 
 Every target of the specification is met in r12, or in r11 on the same
@@ -109,7 +171,7 @@ layout where the release run did not measure it:
 - Clock tree: skew 32.0 ps at SS (60 ps); mean insertion delay 381.1 ps for
   ``clk`` and 380.2 ps for ``clk_reg`` (380 ps).
 - SLVT share 23.4% of the routed cells (35%; measured after r12 with the
-  corrected check, section 3).
+  corrected check, section 3.2).
 - Outline 1.3:1 with the long edge south, starting utilization 62.12%, wide
   ports on the south edge in order, control on the north edge.
 - Signals on M1 to M7, power on M8 and M9; IR drop 1.73% on the worst rail
@@ -121,7 +183,7 @@ layout where the release run did not measure it:
 - DRC, LVS, equivalence, crossings, coverage (100% lines, 99.4% branches)
   and mutants (96.7% and 100%) as the command judges them.
 
-4.2 Open
+3.2 Open
 --------
 
 - Input hold without the port driver is not met inside the block: the top

@@ -23,8 +23,9 @@ sets no lowest core clock, and below about 0.9 GHz a STATUS read can return
 idle while accepted writes still wait.
 
 Release 1.1 stays as it is, so that its database is rebuilt from its own RTL.
-Release 1.2 is kept as patches to a copy, and its layout is to be made by a
-change in metal only on the spare cells of the 1.1 layout.
+Release 1.2 is kept as patches to a copy, and its layout is made by a change
+in metal only on the spare cells of the 1.1 layout, which the sign-off
+configuration ``signoff/bta_eco.toml`` judges.
 
 2 Design
 ========
@@ -110,6 +111,27 @@ Target              Result
                     with no warning that the release 1.1 synthesis lacks
 ``eco-equivalence`` equivalence of that netlist to the patched RTL
 =================== ==========================================================
+
+The layout targets below read the routed database of release 1.1 in
+``build/pnr`` and build it first if needed.
+
+========================== ===================================================
+Target                     Result
+========================== ===================================================
+``eco-budget``             the plan and budget of section 6 in
+                           ``build/eco_budget``
+``eco-layout``             the change of section 7 in ``build/eco_pnr``:
+                           ``final.odb``, ``.def``, ``.v``, ``.spef`` and
+                           ``.gds``, with the report ``eco_idle.rpt``
+``eco-layout-equivalence`` the changed netlist proved equal to the patched
+                           RTL and shown to differ from the release 1.1 RTL
+``eco-report``             nets and paths of the plan at SS on both layouts
+                           (``build/eco_report``)
+``eco-picture``            the changed layout with the changed nets and the
+                           used spares marked
+``drc-eco``                the seeded DRC draws of section 8.3 and the list
+                           of windows that the changed nets cross
+========================== ===================================================
 
 A run is written as its plusargs joined without spaces, such as
 ``test=resets+seed=1``, and runs at 1.45 GHz unless it names its own
@@ -200,43 +222,103 @@ against the timer's 71 and 12 ps, so the estimates lean pessimistic. Hold
 is not budgeted; the plan is checked against the function on 391 input
 sets, not all of them, and the ECO netlist needs its own proof.
 
+
 7 Layout of the change
 ======================
 
 ``flow/eco_idle.tcl`` makes the change on a copy of the release 1.1 routed
-database, in metal only, from the budget's plan file (``make eco-layout``,
-into ``build/eco_pnr``). It takes the used spare inputs off their clusters'
-tie nets, taps the 18 source flops' inverted outputs, joins the spares as
-the plan gives, and moves ``_074689_/B1`` from net ``_020467_`` to the last
-spare gate, whose other input takes ``_020467_``. It fails if any instance
-is added, removed, moved, turned or resized, or if any supply wire changes.
-The touched nets are routed again incrementally, and the router's check on
-the whole layout must find nothing.
+database, in metal only, from the budget's plan file. It takes the used
+spare inputs off their clusters' tie nets, taps the 18 source flops'
+inverted outputs, joins the spares as the plan gives, and moves
+``_074689_/B1`` from net ``_020467_`` to the last spare gate, whose other
+input takes ``_020467_``. It fails if any instance is added, removed, moved,
+turned or resized, or if any supply wire changes. The touched nets are
+routed again incrementally, and the router's check on the whole layout must
+find nothing. The database, DEF, netlist and SPEF are written to
+``build/eco_pnr`` under the flow's names (``final.*``), and the GDS is
+merged by the same rule as the flow's. The change is made again when the
+content of its plan or scripts changes, or when the flow writes a new base
+database.
 
-On the layout of run r13 it used 19 spares in 6 clusters with 41
-connections and 19 new nets, and rerouted 48 nets: the 44 that it touched
-and 4 others that the detailed router moved while clearing its first-pass
-markers. The route check found 0 violations, no unrouted net, no wiring
-fault and no antenna violation; the DFM counts were 0, 0 and 0 and the
-clock report at SS equalled release 1.1's. On the router's extraction at SS
-the new paths into ``hold_q[7]`` have setup slack from +194.7 to +320.1 ps
-and hold slack from +182.7 ps, and the tapped flops' own paths keep at least
-+35.7 ps. ``make eco-layout-equivalence`` proves the changed netlist equal
-to the patched RTL (22 to 26 s) and requires the same proof against the
-release 1.1 RTL to fail (not equivalent at ``reg_rdata[7]``). The whole
-target took 2 minutes 20 s from an empty folder.
+On the layout of release 1.1 it uses 19 spares in 6 clusters, which the
+table below lists, with 41 connections and 19 new nets.
 
-8 Open points
-=============
+=============== ===== ==========================================================
+Cluster         Cells Spares used
+=============== ===== ==========================================================
+``spare_08_04`` 6     AOI21, AOI22, NAND2, NOR2, OA21, OAI21
+``spare_08_05`` 1     AOI21
+``spare_08_06`` 1     AND2 (the gate on the mux pin)
+``spare_09_03`` 1     AOI21 (the two pin valids)
+``spare_09_04`` 8     AO21, AOI21, AOI22, INV, NAND2, NOR2, OA21, OAI21
+``spare_09_05`` 2     AOI21, NOR2
+=============== ===== ==========================================================
 
-- A gate on bit 7 of the whole read word, in place of the STATUS arm,
-  passes the registers, conflicts, flood and both random runs. Only the
-  counters run, which reads a conflict counter above 127 while writes
-  wait, fails on it.
-- The change is made on the layout and proved, but not signed off: the
-  sign-off configuration of the change, its whole run, the DRC draws over
-  the windows that the changed nets cross, the own checks on the changed
-  layout and the release runs are still to come. Timing of the change was
-  read on the router's extraction at SS only.
-- The router's retry on a pin without access (DRT-1231) is written but has
-  not been seen to run.
+It reroutes 48 nets: the 44 that it touches (the 19 new nets, the 18 tapped
+flop outputs, the old STATUS term ``_020467_`` and the 6 tie nets) and 4
+others that the detailed router moves while it clears its first-pass
+markers. No leg needs a repeater. The longest new nets are the gate's
+output to the mux pin (77.6 um), the inverter's output to the gate
+(53.2 um) and the second region's OR output (20.7 um), within 0.7 um of the
+budget's estimates.
+
+8 Sign-off
+==========
+
+8.1 Configuration
+-----------------
+
+``signoff/bta_eco.toml`` includes the locked limits of the change
+(``bta_eco.limits.toml``, the same limits as release 1.1) and the settings
+that it shares with ``bta.toml`` (``signoff/bta_common.toml``). Its design
+file, ``eco/design.json``, names the patched copy of the RTL, testbench,
+specification and model in ``build/eco/src``, and ``files.synth`` is the
+synthesis of that copy, so the equivalence checks compare the changed
+layout with the release 1.2 RTL. The idle and counters runs stand as an
+extra bench beside the design's twelve runs, which is all that the design's
+bench may hold. The extra bench counts for the bench and mutant checks but
+not at a release, where ``make eco-bench`` runs them.
+
+The ``[frozen]`` table starts from the routed DEF of release 1.1 and keeps
+the base layers, placement, clock tree, ports, pins, pin order and outline.
+The command's database reader refuses the flow's routed database, whose
+schema is newer, so the DEF is the start. The change's own targets are
+goals of the configuration.
+
+=================== ====== ===================================================
+Figure              Target Reason
+=================== ====== ===================================================
+``cells_added``     0      metal only
+``cells_removed``   0      metal only
+``cells_resized``   0      metal only
+``cells_moved``     0      metal only
+``nets_rerouted``   50     the 44 nets that the change touches and up to 6
+                           that the router moves while it clears markers
+=================== ====== ===================================================
+
+8.2 Make targets
+----------------
+
+``make signoff`` signs off release 1.2 by default. It builds the release
+1.1 layout and the change, runs the whole command on ``bta_eco``, and then
+the own checks on the changed layout: the floorplan, DFM, SLVT, clock,
+spare and reset-timing checks, the scan shift and four-state reset check on
+the changed netlist, the hand-off checks, the proof of release 1.0's RTL,
+and ``eco-bench``, ``eco-bench-base`` and ``eco-layout-equivalence``. The
+spare report takes the plan as its list of used spares, checks those as
+connected, and leaves them out of the list for the next ECO.
+``RELEASE=1.1`` selects the base layout with ``bta.toml`` and the checks of
+release 1.1, and each release's hand-off package goes to a folder of its
+own (``build/handoff_1.2``).
+
+8.3 DRC over the changed windows
+--------------------------------
+
+The command checks DRC on 87 of the die's 432 windows of 10 um, drawn from
+its seed and the die alone: the same seed draws the same windows on the
+1.1 and the 1.2 layout. The 48 rerouted nets cross 41 windows with their
+old or new wiring (``scripts/eco_windows.py``). ``make drc-eco`` runs the
+DRC group on the changed layout with each seed of ``DRC_ECO_SEEDS``, and
+passes when every draw passes and every one of the 41 windows has been
+checked by the whole run's draw or a seeded one. The seeds were chosen by
+the windows that each draw cuts.
