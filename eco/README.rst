@@ -322,3 +322,23 @@ DRC group on the changed layout with each seed of ``DRC_ECO_SEEDS``, and
 passes when every draw passes and every one of the 41 windows has been
 checked by the whole run's draw or a seeded one. The seeds were chosen by
 the windows that each draw cuts.
+
+9 Results and open points
+=========================
+
+Run r16 made the change on the layout of run r13 and signed it off: the
+whole command on ``bta_eco`` said SIGNOFF PASS, the change's goals read 0
+cells added, removed, resized and moved and 48 nets rerouted, and every
+own check passed on the changed layout (*Seiana-BTA run r16: release 1.2
+change in metal only*). Run r17 checked DRC on the 41 windows that the
+changed nets cross, and run r18 repeated the sign-off from a clean clone
+with the release bars.
+
+- A gate on bit 7 of the whole read word, in place of the STATUS arm,
+  passes the registers, conflicts, flood and both random runs. Only the
+  counters run, which reads a conflict counter above 127 while writes
+  wait, fails on it.
+- The router's retry on a pin without access (DRT-1231) is written but has
+  not been seen to run.
+- The budget's method read the new paths about 100 ps slower than the
+  sign-off extraction, so it would refuse some plans that meet timing.

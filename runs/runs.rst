@@ -48,6 +48,7 @@ r12   1    98a333c   release     +18.0    0        +5.8  n/a      pass  13,449  
 r13   1    18f1694   routed      +8.3     0        +4.2  0        0     13,828     69,057, 93,133
 r13   1    18f1694   sign-off    +13.7    0        +3.3  n/a      pass  13,655     69,039, 87,199
 r15   1    69b8cea   release     +13.7    0        +3.3  n/a      pass  13,655     69,039, 87,199
+r16   1    a3e3032   change      +13.7    0        +3.3  n/a      pass  13,655     69,108, 87,199
 ===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
 Area is the synthesized standard-cell area, and for r04 to r07 and r09 to
@@ -56,7 +57,10 @@ router's timing after the ECO stage, and the cell counts leave the macros
 out. The two r08 rows are the edge columns and the north blocks, with
 the overflow of a trial global route; their placed counts leave the macros
 out. The sign-off rows give the sign-off command's cell area, which
-leaves out fill, decap and tap cells. The macros add 14,348 um2. Cell
+leaves out fill, decap and tap cells. The change row of r16 is the sign-off
+run of release 1.2's metal-only change on the layout of r13, and its
+synthesized count is that of the 1.2 RTL, against which it is proved. The
+macros add 14,348 um2. Cell
 counts of r01 to r07 include the 18 macros. r01 was made on a working copy of the RTL
 before its first commit, so it has no commit.
 
@@ -73,9 +77,12 @@ clock skew*, *Seiana-BTA run r08: one ray row, macro arrangements* and
 *Seiana-BTA run r11: DRC on three further window draws*, *Seiana-BTA
 run r12: release 1.0 sign-off* and, for release 1.1, *Seiana-BTA run r13:
 spare cells and input hold*, *Seiana-BTA run r14: DRC draws on the release
-1.1 layout* and *Seiana-BTA run r15: release 1.1 sign-off*. r15 rebuilt the
+1.1 layout* and *Seiana-BTA run r15: release 1.1 sign-off*, and for
+release 1.2 *Seiana-BTA run r16: release 1.2 change in metal only*,
+*Seiana-BTA run r17: DRC over the changed windows* and *Seiana-BTA run r18:
+release 1.2 sign-off*. r15 rebuilt the
 layout of r13 from a clean clone, with the same routed DEF. r12 rebuilt the layout of r11 from a clean
 clone, with the same routed DEF, and ran the command with its release bars. r07
 starts from the placement of r06, and r09 from that of r08. The sign-off command keeps the
-main figures of the last recorded whole run in ``runs/signoff.csv``, which
-it writes itself.
+main figures of the last recorded whole run of each configuration (``bta``
+and ``bta_eco``) in ``runs/signoff.csv``, which it writes itself.
