@@ -55,10 +55,12 @@ File                       Content                                          Made
 ``bta.chains``             33 scan chains with clock, length and flops in   ``bta.cts.chains``, copied
                            shift order
 ``bta.pins``               edge and order of every signal pin               ``flow/bta.pins``, copied
-``bta.spares``             every spare cell with its master, cluster, place ``final.odb``
-                           and orientation, for the next ECO (section 9)
+``bta.spares``             every free spare cell with its master, cluster,  ``final.odb``
+                           place and orientation, for the next ECO
+                           (section 9)
 ``bta_spares.rpt``         the spare report: clusters, cells by master,     ``final.odb``
-                           shares and reach, and its checks
+                           shares and reach, the spares that release 1.2
+                           used, and its checks
 ``dfm/``                   the setup script that derives the three          ``flow/``, ``scripts/``,
                            manufacturability rules from the kit, the        and a count on
                            procedures that apply them, the counting script  ``final.odb``
@@ -256,7 +258,9 @@ constraint of every input pin against its clock, so the top's timing
 checks it.
 
 The table gives each group's worst hold slack from ``bta_port_hold_*.rpt`` of
-run r13, timed on the routed layout with no driver.
+run r13, timed on the routed layout with no driver. On the layout of release
+1.2 (run r16) they differ by 0.16 ps at most (``scan_in`` at SS); ``ray_data`` reads
++1.72 ps at SS and +10.12 ps at FF.
 
 ============== ===== ========== ========== ==========
 Group          Ports SS (ps)    TT (ps)    FF (ps)

@@ -19,8 +19,9 @@ that ``make`` applies to a copy (*Seiana-BTA ray box-test array: release
 1.2 change in metal only*), whose whole sign-off run of ``bta_eco`` with
 ``--record`` said SIGNOFF PASS, from the DRC draws of run r17
 (*Seiana-BTA run r17: DRC over the changed windows*) and from run r18
-(*Seiana-BTA run r18: release 1.2 sign-off*), in which a clean clone ran
-``make signoff`` with the command's release bars.
+(*Seiana-BTA run r18: release 1.2 sign-off*), in which a clean clone of
+commit 194f488 ran ``make signoff`` with the command's release bars. Its
+base is release 1.1, commit 69b8cea.
 
 1.1 Changes from release 1.1
 ----------------------------

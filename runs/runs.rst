@@ -49,6 +49,7 @@ r13   1    18f1694   routed      +8.3     0        +4.2  0        0     13,828  
 r13   1    18f1694   sign-off    +13.7    0        +3.3  n/a      pass  13,655     69,039, 87,199
 r15   1    69b8cea   release     +13.7    0        +3.3  n/a      pass  13,655     69,039, 87,199
 r16   1    a3e3032   change      +13.7    0        +3.3  n/a      pass  13,655     69,108, 87,199
+r18   1    194f488   release     +13.7    0        +3.3  n/a      pass  13,655     69,108, 87,199
 ===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
 Area is the synthesized standard-cell area, and for r04 to r07 and r09 to
