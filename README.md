@@ -137,9 +137,9 @@ SPEF checks' bad cases. The package's sign-off part needs the whole
 sign-off run, so CI does not build it; `make signoff` does, and it also
 runs the ECO's routing again from the base layout. A miss of the project's
 own clock report passes in CI only while `signoff/pending` lists it. It
-ends with a count of passed and failed steps (37 steps, 1,943 s of
-steps, about 32 minutes on 4 threads beside the release run r18, in a
-clean-clone run of commit 37d6d76).
+ends with a count of passed and failed steps (37 steps, 1,818 s of
+steps, about 30 minutes on 4 threads, in a clean-clone run of commit
+233ca20).
 
 Required tools: the sign-off command `signoff`, which alone signs the design
 off, and the synthesis, place-and-route, simulation and equivalence tools
