@@ -272,6 +272,15 @@ two pairs that each load and update one bank in consecutive cycles bring
 about. The credits keep a new write out of an entry whose data is still
 needed.
 
+The ray store ORs the valid flags of the two pin registers and the four
+channel registers with the entry count of each bank's queue, 18 flops in
+all, into one signal of writes waiting, and the register block clears idle
+in STATUS while it is high. A write drops out when its bank is granted, and
+the macro writes it on the edge that captures a read taken in the next
+cycle, so an idle read never leaves a write on its way to a bank. The gate
+acts on the STATUS value in the read mux, because bit 7 of the read word
+also carries bit 7 of each conflict counter.
+
 A write waits longest when its pair writes one bank twice and finds that
 bank's four credits held by writes not yet granted, two in the queue and two
 in the channel registers. These are granted from a + 1, and the second

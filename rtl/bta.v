@@ -94,6 +94,7 @@ module bta #(
     wire         counter_clear;
     wire [6:0]   status_occupancy;
     wire         status_idle;
+    wire         writes_waiting;
     wire [127:0] conflict_count;
 
     bta_regs u_regs (
@@ -113,6 +114,7 @@ module bta #(
         .counter_clear     (counter_clear),
         .status_occupancy  (status_occupancy),
         .status_idle       (status_idle),
+        .writes_waiting    (writes_waiting),
         .conflict_count    (conflict_count)
     );
 
@@ -149,6 +151,7 @@ module bta #(
         .accepted_count      (accepted_count),
         .accepted_count_next (accepted_count_next),
         .applied_count       (applied_count),
+        .writes_waiting      (writes_waiting),
         .count_enable        (ctrl_count_enable),
         .counter_clear       (counter_clear),
         .conflict_count      (conflict_count)

@@ -26,6 +26,7 @@ module bta_ray_store (
     output [19:0]   accepted_count,
     output [19:0]   accepted_count_next,
     output [19:0]   applied_count,
+    output          writes_waiting,
 
     input           count_enable,
     input           counter_clear,
@@ -261,6 +262,8 @@ module bta_ray_store (
     // Banks
     // ------------------------------------------------------------------------
 
+    wire [3:0] queue_waiting;
+
     genvar b;
     genvar field;
     genvar entry;
@@ -415,7 +418,18 @@ module bta_ray_store (
             assign read_displaced[b]            = displaced_q;
             assign applied_count[5 * b +: 5]    = applied_q;
             assign conflict_count[32 * b +: 32] = conflict_q;
+            assign queue_waiting[b]             = count_q != 3'd0;
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Writes waiting
+    // ------------------------------------------------------------------------
+
+    // A write drops out when its bank is granted, and the macro writes it on
+    // the edge that holds the first read value without it.
+    assign writes_waiting = load_valid_q | update_valid_q
+                          | (|channel_load_valid) | (|channel_update_valid)
+                          | (|queue_waiting);
 
 endmodule

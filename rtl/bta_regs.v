@@ -22,6 +22,7 @@ module bta_regs (
     output         counter_clear,
     input  [6:0]   status_occupancy,
     input          status_idle,
+    input          writes_waiting,
     input  [127:0] conflict_count
 );
 
@@ -132,11 +133,13 @@ module bta_regs (
     wire access = request_synced & ~core_ack_q;
     wire write  = access & bundle_write_q;
 
+    // Writes on their way to the ray-state macros hold idle low. The gate
+    // stays on the STATUS arm, because bit 7 also carries the counters.
     always @(*) begin
         read_value = 32'd0;
         case (bundle_addr_q)
             ADDR_CTRL:          read_value = {30'd0, count_enable_q, enable_q};
-            ADDR_STATUS:        read_value = {24'd0, status_idle, status_occupancy};
+            ADDR_STATUS:        read_value = {24'd0, status_idle & ~writes_waiting, status_occupancy};
             ADDR_CONFLICTS:     read_value = conflict_count[31:0];
             ADDR_CONFLICTS + 1: read_value = conflict_count[63:32];
             ADDR_CONFLICTS + 2: read_value = conflict_count[95:64];

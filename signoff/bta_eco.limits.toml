@@ -84,3 +84,8 @@ max = 64.0
 [[goal]]
 figure = "die_area_um2"
 max = 41300
+
+# Power at the workload, from release 2.0 on.
+[[goal]]
+figure = "power_mw"
+max = 100.0
