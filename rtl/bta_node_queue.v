@@ -189,9 +189,19 @@ module bta_node_queue #(
     end
 
     wire [511:0] mem_rdata;
+    wire         ram_clk;
+
+    // Macro clock, gated by the chip enable that both macros sample on the
+    // same edge
+    bta_clock_gate u_ram_gate (
+        .clk         (clk),
+        .enable      (mem_ce_q),
+        .test_enable (scan_en),
+        .gated_clk   (ram_clk)
+    );
 
     bta_sram_node u_ram_low (
-        .clk   (clk),
+        .clk   (ram_clk),
         .ce    (mem_ce_q),
         .we    (mem_we_q),
         .addr  (mem_addr_q),
@@ -200,7 +210,7 @@ module bta_node_queue #(
     );
 
     bta_sram_node u_ram_high (
-        .clk   (clk),
+        .clk   (ram_clk),
         .ce    (mem_ce_q),
         .we    (mem_we_q),
         .addr  (mem_addr_q),

@@ -377,12 +377,32 @@ module bta_ray_store (
             wire [255:0] write_word = entry_data[256 * mem_entry_q +: 256];
             wire [63:0]  read_field [0:3];
 
+            // Macro clocks, gated by the chip enables that the macros sample
+            // on the same edge. Fields 0 to 2 are always enabled together.
+            wire       ram_clk;
+            wire       tmax_ram_clk;
+            wire [3:0] field_clk = {tmax_ram_clk, ram_clk, ram_clk, ram_clk};
+
+            bta_clock_gate u_ram_gate (
+                .clk         (clk),
+                .enable      (mem_ce_q[0]),
+                .test_enable (scan_en),
+                .gated_clk   (ram_clk)
+            );
+
+            bta_clock_gate u_tmax_ram_gate (
+                .clk         (clk),
+                .enable      (mem_ce_q[3]),
+                .test_enable (scan_en),
+                .gated_clk   (tmax_ram_clk)
+            );
+
             for (field = 0; field < 4; field = field + 1) begin : g_field
                 wire [63:0] write_field = (field == 3) ? write_word[255:192]
                                         : {write_word[96 + 32 * field +: 32], write_word[32 * field +: 32]};
 
                 bta_sram_ray u_ram (
-                    .clk   (clk),
+                    .clk   (field_clk[field]),
                     .ce    (mem_ce_q[field]),
                     .we    (mem_we_q),
                     .addr  (mem_addr_q),
