@@ -22,27 +22,3 @@ EQCHECK_LIBERTY := $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA
 eqcheck: $(NETLIST) $(SYNTH_DIR)/bta.v
 	tools/eqcheck.sh $(NETLIST) $(SYNTH_DIR)/stages $(SYNTH_LIST) $(EQCHECK_DIR) \
 	    $(EQCHECK_WALL) $(EQCHECK_LIBERTY)
-
-# ============================================================================
-# Equivalence with the RTL of release 1.0
-# ============================================================================
-
-# The synthesized netlist of today's RTL against the RTL of release 1.0, read
-# from its commit: the edits of release 1.1 change no function. The proof is
-# eqcheck's, with the same hints and settings as every other netlist. The
-# script is called directly, because the eqcheck rule would synthesize the
-# netlist again from the file list that it is given.
-RELEASE_1_0     := 98a333c
-RELEASE_1_0_DIR := $(BUILD)/release-1.0
-
-.PHONY: equivalence-release-1.0
-
-equivalence-release-1.0: $(SYNTH_DIR)/bta.v
-	@git cat-file -e $(RELEASE_1_0)^{commit} 2>/dev/null || \
-	    { echo "equivalence-release-1.0: commit $(RELEASE_1_0) is not in this clone" >&2; exit 1; }
-	rm -rf $(RELEASE_1_0_DIR)
-	mkdir -p $(RELEASE_1_0_DIR)
-	git archive $(RELEASE_1_0) rtl | tar -x -C $(RELEASE_1_0_DIR)
-	sed 's@^rtl/@$(RELEASE_1_0_DIR)/rtl/@' $(RELEASE_1_0_DIR)/rtl/bta.f > $(RELEASE_1_0_DIR)/bta.f
-	tools/eqcheck.sh $(SYNTH_DIR)/bta.v $(SYNTH_DIR)/stages $(RELEASE_1_0_DIR)/bta.f $(BUILD)/eqcheck/release-1.0 \
-	    $(EQCHECK_WALL) $(EQCHECK_LIBERTY)

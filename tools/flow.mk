@@ -20,4 +20,3 @@ equivalence: eqcheck
 # Equivalence of the routed netlist to the RTL.
 equivalence-final: $(PNR_DIR)/final.odb
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(PNR_DIR)/final.v SYNTH_DIR=$(BUILD)/synth
-include tools/eco.mk

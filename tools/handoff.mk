@@ -164,8 +164,8 @@ check-bad-handoff: handoff-views $(LAYOUT_DIR)/final.def
 
 # The sign-off part of a package built from the case in
 # tests/cases/handoff_signoff: a run that failed, on another GDS, with a
-# violated setup path at SS, a DFM count of one, and an IR drop over the
-# specification's limit. The check must find each of them, and nothing else.
+# violated setup path at SS, a DFM count of one, and an IR drop that is not
+# the run's figure. The check must find each of them, and nothing else.
 HANDOFF_CASE := tests/cases/handoff_signoff
 check-bad-handoff-signoff: handoff-views $(LAYOUT_DIR)/final.def
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
@@ -192,5 +192,5 @@ check-bad-handoff-signoff: handoff-views $(LAYOUT_DIR)/final.def
 	@grep -qF 'MISS  signoff/timing/func/SS/setup.rpt: 1 violated path(s)' $(HANDOFF_BAD)/check.log
 	@grep -qF 'MISS  dfm/dfm_counts.log: padding is 1, not 0' $(HANDOFF_BAD)/check.log
 	@grep -qF 'MISS  dfm/dfm_counts.log: the count script did not pass' $(HANDOFF_BAD)/check.log
-	@grep -qF 'MISS  signoff/ir/VDD.log: drop 3.10% over the limit of 2.5%' $(HANDOFF_BAD)/check.log
+	@grep -qF "MISS  signoff/ir: worst drop 3.10% is not the run's 1.74%" $(HANDOFF_BAD)/check.log
 	@test "$$(grep -c '^MISS' $(HANDOFF_BAD)/check.log)" -eq 7

@@ -76,7 +76,7 @@ gds: $(PNR_DIR)/final.gds
 # Everything after placement, with the clock report and the DFM count on
 # the routed database.
 final: $(PNR_DIR)/final.gds
-	$(MAKE) --no-print-directory clock-report-listed dfm-final check-final RELEASE=1.1
+	$(MAKE) --no-print-directory clock-report-listed dfm-final check-final
 
 # The pin-order file is generated from the port tables.
 $(PNR_PINS): doc/interface.rst flow/make_pins.tcl
@@ -126,9 +126,8 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
 # Checks
 # ============================================================================
 
-# The routed layout that the checks below read (LAYOUT_DIR) is the flow's own
-# or the release 1.2 change on it. The change keeps the chains of the clock
-# tree stage.
+# The routed layout that the checks below read (LAYOUT_DIR) is the flow's
+# own, with the chains in the order of the clock tree stage.
 LAYOUT_DIR    ?= $(PNR_DIR)
 LAYOUT_CHAINS := $(PNR_DIR)/bta.cts.chains
 

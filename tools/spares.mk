@@ -2,7 +2,7 @@
 # spares.mk    Spare-cell report and its faulty inputs
 # ----------------------------------------------------------------------------
 
-.PHONY: spare-report spare-report-placed check-bad-spares check-bad-spares-eco
+.PHONY: spare-report spare-report-placed check-bad-spares
 
 # ============================================================================
 # Report
@@ -63,22 +63,3 @@ check-bad-spares: $(PNR_DIR)/place.odb
 	test -n "$$reference" -a -n "$$faulty" || { echo "check-bad-spares: no count of cells beyond the reach" >&2; exit 1; }; \
 	echo "cells beyond the reach: $$reference placed, $$faulty with a cluster removed"; \
 	test $$faulty -gt $$reference || { echo "removing a cluster put no further cell beyond the reach" >&2; exit 1; }
-
-# On the release 1.2 layout the report must fail, exit 1, with a used-spare
-# list that leaves out the ECO's last gate, naming that gate, and must stop,
-# exit 2, on a list that names a spare the layout lacks.
-ECO_SPARES_BAD := $(BUILD)/eco_pnr/bad
-
-check-bad-spares-eco: $(BUILD)/eco_pnr/final.odb
-	@mkdir -p $(ECO_SPARES_BAD)
-	@status=0; SPARE_DB=$(BUILD)/eco_pnr/final.odb SPARE_LIST=$(ECO_SPARES_BAD)/missing.spares SPARE_STAGE=final \
-	    SPARE_USED=tests/cases/eco_used_missing.txt $(LAYPNR) -exit scripts/spare_report.tcl \
-	    > $(ECO_SPARES_BAD)/spare_report_missing.log 2>&1 || status=$$?; \
-	test $$status -eq 1 || { echo "spare_report exited $$status, not 1, on a used spare left off its list" >&2; exit 1; }
-	@grep -F 'spare_report: MISS spare spare_08_06_and2 output Y drives' $(ECO_SPARES_BAD)/spare_report_missing.log \
-	    || { echo "spare_report did not name spare_08_06_and2" >&2; exit 1; }
-	@status=0; SPARE_DB=$(BUILD)/eco_pnr/final.odb SPARE_LIST=$(ECO_SPARES_BAD)/unknown.spares SPARE_STAGE=final \
-	    SPARE_USED=tests/cases/eco_used_unknown.txt $(LAYPNR) -exit scripts/spare_report.tcl \
-	    > $(ECO_SPARES_BAD)/spare_report_unknown.log 2>&1 || status=$$?; \
-	test $$status -eq 2 || { echo "spare_report exited $$status, not 2, on an unknown used spare" >&2; exit 1; }
-	@grep -F 'names spare_03_03_nand2, which is not in' $(ECO_SPARES_BAD)/spare_report_unknown.log
