@@ -60,18 +60,14 @@ module bta_ray_row (
     endgenerate
 
     // Child stages load for each half, children 0-3 then 4-7
-    wire [12:9] clk_half;
+    wire clk_bound;
 
-    generate
-        for (n = 9; n <= 12; n = n + 1) begin : g_half_gate
-            bta_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (stage_valid[n-1] | stage_valid[n]),
-                .test_enable (scan_en),
-                .gated_clk   (clk_half[n])
-            );
-        end
-    endgenerate
+    bta_clock_gate u_bound_gate (
+        .clk         (clk),
+        .enable      (stage_valid[11] | stage_valid[12]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_bound)
+    );
 
     wire half_slab  = stage_valid[9];
     wire half_bound = stage_valid[12];
@@ -101,6 +97,7 @@ module bta_ray_row (
     wire [23:0]  node_scale;
     wire [191:0] node_planes;
     wire [3:0]   node_valid;
+    wire [3:0]   plane_valid;
     reg          s1_buf;
     reg          s8_buf;
     reg          s11_buf;
@@ -117,6 +114,7 @@ module bta_ray_row (
         .position     (node_position),
         .scale        (node_scale),
         .planes       (node_planes),
+        .plane_valid  (plane_valid),
         .valid        (node_valid)
     );
 
@@ -321,14 +319,57 @@ module bta_ray_row (
     wire [87:0]  child_exit;
     wire [3:0]   child_live;
 
+    // A lane's slab stages load only for a child that the node marks valid.
+    // Otherwise they keep their old contents, and the interval stage, which
+    // loads for every child, clears the child's live bit.
+    reg  [3:0] select_valid;
+    reg  [3:0] sum_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            select_valid <= 4'd0;
+            sum_valid    <= 4'd0;
+        end else begin
+            if (stage_valid[8] | stage_valid[9])
+                select_valid <= plane_valid;
+            if (stage_valid[9] | stage_valid[10])
+                sum_valid <= select_valid;
+        end
+    end
+
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_child
+            wire clk_select;
+            wire clk_sum;
+            wire clk_clip;
+
+            bta_clock_gate u_select_gate (
+                .clk         (clk),
+                .enable      ((stage_valid[8] | stage_valid[9]) & plane_valid[c]),
+                .test_enable (scan_en),
+                .gated_clk   (clk_select)
+            );
+
+            bta_clock_gate u_sum_gate (
+                .clk         (clk),
+                .enable      ((stage_valid[9] | stage_valid[10]) & select_valid[c]),
+                .test_enable (scan_en),
+                .gated_clk   (clk_sum)
+            );
+
+            bta_clock_gate u_clip_gate (
+                .clk         (clk),
+                .enable      ((stage_valid[10] | stage_valid[11]) & sum_valid[c]),
+                .test_enable (scan_en),
+                .gated_clk   (clk_clip)
+            );
+
             for (a = 0; a < 3; a = a + 1) begin : g_axis
                 bta_row_slab u_slab (
-                    .clk_select (clk_half[9]),
-                    .clk_sum    (clk_half[10]),
-                    .clk_clip   (clk_half[11]),
+                    .clk_select (clk_select),
+                    .clk_sum    (clk_sum),
+                    .clk_clip   (clk_clip),
                     .plane_low  (node_planes[48*c + 8*a +: 8]),
                     .plane_high (node_planes[48*c + 24 + 8*a +: 8]),
                     .swap       (axis_swap[a]),
@@ -348,7 +389,7 @@ module bta_ray_row (
             end
 
             bta_row_interval u_interval (
-                .clk_bound (clk_half[12]),
+                .clk_bound (clk_bound),
                 .near      (slab_near[66*c +: 66]),
                 .far       (slab_far[66*c +: 66]),
                 .pass      (slab_pass[3*c +: 3]),

@@ -15,6 +15,7 @@ module bta_row_node_buffer (
     output [95:0]  position,
     output [23:0]  scale,
     output [191:0] planes,
+    output [3:0]   plane_valid,
     output [3:0]   valid
 );
 
@@ -36,10 +37,12 @@ module bta_row_node_buffer (
     wire [119:0] frame      = frame_select ? node1[119:0] : node0[119:0];
     wire [383:0] plane_node = plane_select ? node1[511:128] : node0[511:128];
     wire [7:0]   mask_node  = mask_select ? node1[127:120] : node0[127:120];
+    wire [7:0]   plane_mask = plane_select ? node1[127:120] : node0[127:120];
 
     assign position = frame[95:0];
     assign scale    = frame[119:96];
-    assign planes   = plane_half ? plane_node[383:192] : plane_node[191:0];
-    assign valid    = mask_half ? mask_node[7:4] : mask_node[3:0];
+    assign planes      = plane_half ? plane_node[383:192] : plane_node[191:0];
+    assign plane_valid = plane_half ? plane_mask[7:4] : plane_mask[3:0];
+    assign valid       = mask_half ? mask_node[7:4] : mask_node[3:0];
 
 endmodule
