@@ -58,3 +58,36 @@ bench-queues-bad:
 	grep -m 1 'written when full' $$log \
 	    || { tail -20 $$log; echo "bench-queues-bad: failed, but not on the queue assertion" >&2; exit 1; }; \
 	echo "bench-queues-bad: queue assertion failed as intended"
+
+# ============================================================================
+# SRAM clock gating
+# ============================================================================
+
+# The bench wraps the testbench and checks on every core edge that each
+# macro clock pulses exactly when its chip enable is set, or scan_en. Each
+# run must end with BENCH PASS. The faulty run forces wrong gate enables and
+# clocks, and must fail on them.
+BENCH_GATING_SRC  = $(BENCH_SRC) bench/bta_clock_gating_tb.sv
+BENCH_GATING_RUNS := test=workload test=ordering test=registers test=random+seed=1
+
+.PHONY: bench-gating bench-gating-bad
+
+bench-gating:
+	@mkdir -p $(BENCH_DIR)
+	@set -e; for run in $(BENCH_GATING_RUNS); do \
+	    log=$(BENCH_DIR)/gating.$$run.log; \
+	    $(BENCH_SIM) $(BENCH_GATING_SRC) --top bta_clock_gating_tb $$(echo +$$run | sed 's/+seed/ +seed/') \
+	        +period_ns=0.68965 > $$log 2>&1 || { tail -20 $$log; echo "bench-gating: $$run failed" >&2; exit 1; }; \
+	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "bench-gating: $$run did not pass" >&2; exit 1; }; \
+	    grep -h '^gating: 18 macros' $$log || { echo "bench-gating: no summary in $$run" >&2; exit 1; }; \
+	done
+
+bench-gating-bad:
+	@mkdir -p $(BENCH_DIR)
+	@log=$(BENCH_DIR)/gating_bad.log; \
+	if $(BENCH_SIM) -DBTA_GATING_BAD $(BENCH_GATING_SRC) --top bta_clock_gating_tb +test=workload \
+	    +period_ns=0.68965 > $$log 2>&1; then echo "bench-gating-bad: run passed with faulty gates" >&2; exit 1; fi; \
+	for kind in 'clocked with ce_in low' 'ce_in high but not clocked' 'scan_en high but not clocked'; do \
+	    grep -m 1 "gating: .* $$kind" $$log || { tail -20 $$log; echo "bench-gating-bad: no '$$kind' error" >&2; exit 1; }; \
+	done; \
+	echo "bench-gating-bad: the gating checks failed as intended"
