@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 # BAD_TRUNK selects the fault:
 #   plain  the first routed trunk that a cell drives (trunk_fault.odb);
-#   mixed  the trunk that feeds the first SRAM clock feed buffer, after the
-#          SRAM's clock pin is moved onto it from its own pin buffer, so that
-#          the trunk drives a clock buffer and a macro clock pin at once
+#   mixed  the trunk that feeds the first SRAM clock gate, after the SRAM's
+#          clock pin is moved onto it from its own pin buffer, so that the
+#          trunk drives a clock gate and a macro clock pin at once
 #          (mixed_trunk_fault.odb).
 # In both, the trunk's wire is replaced by a 5 um run on M3 from its driver,
 # so that the DFM count must find trunk wire off the rule.
@@ -46,15 +46,15 @@ if {$fault eq "plain"} {
     }
     set output trunk_fault.odb
 } else {
-    set feed [[block] findInst sram_clock_feed_0]
-    if {$feed eq "NULL"} {
-        error "no SRAM clock feed buffer in the final database"
-    }
     set buffer [[block] findInst sram_clock_buffer_0]
     if {$buffer eq "NULL"} {
         error "no SRAM clock buffer in the final database"
     }
-    set trunk    [[$feed findITerm A] getNet]
+    set gate [cell_driver [[$buffer findITerm A] getNet]]
+    if {$gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        error "the first SRAM clock buffer is not driven by a clock gate"
+    }
+    set trunk    [[[$gate getInst] findITerm CLK] getNet]
     set pin_net  [[$buffer findITerm Y] getNet]
     set macro_pin ""
     foreach iterm [$pin_net getITerms] {
@@ -64,7 +64,7 @@ if {$fault eq "plain"} {
         }
     }
     if {$trunk eq "NULL" || $macro_pin eq ""} {
-        error "the first SRAM clock feed has no trunk, or its buffer no macro clock pin"
+        error "the first SRAM clock gate has no trunk, or its buffer no macro clock pin"
     }
     $macro_pin disconnect
     $macro_pin connect $trunk

@@ -14,14 +14,24 @@ clock_wire_on_m5
 # ============================================================================
 
 # Each gate is moved to the median of its registers, so that its own branch
-# stays short and the trunk reaches it on M5 and M6.
+# stays short and the trunk reaches it on M5 and M6. The SRAM clock gates
+# are placed with their taps further down.
+proc drives_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set moved 0
 foreach inst [[block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
     set output [$inst findITerm GCLK]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [drives_macro [$output getNet]]} {
         continue
     }
     set xs {}
@@ -51,9 +61,11 @@ detailed_placement
 # ============================================================================
 
 # The tree builder would balance the 18 macros on a branch of their own,
-# apart from the registers. Their clock pins are taken off the clock here
-# and joined to the register tree once it is built.
-set sram_pins {}
+# apart from the registers. Each macro clock comes from a clock gate, and
+# the gates' clock pins and the macro pins are taken off their nets here.
+# Once the tree is built each gate is joined to it, and drives a buffer
+# beside each of its macro pins.
+set sram_gates [dict create]
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -62,10 +74,27 @@ foreach inst [[block] getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         error "macro [$inst getName] has no clock connection"
     }
-    lappend sram_pins [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver getIoType] eq "OUTPUT" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+        }
+    }
+    if {$gate eq ""} {
+        error "macro [$inst getName] is not clocked through a clock gate"
+    }
+    dict lappend sram_gates [$gate getName] $iterm
 }
-puts "SRAM clock pins taken off the clock: [llength $sram_pins]"
+set sram_roots [dict create]
+dict for {name iterms} $sram_gates {
+    set input [[[block] findInst $name] findITerm CLK]
+    dict set sram_roots $name [[$input getNet] getName]
+    $input disconnect
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins taken off the clock: [llength [concat {*}[dict values $sram_gates]]] behind [dict size $sram_gates] gates"
 
 # ============================================================================
 # Tree
@@ -354,21 +383,16 @@ foreach clock {clk clk_reg} {
 # ============================================================================
 
 # A macro clock pin loads 25 fF, as much as 50 flops, so each one gets a
-# buffer of its own beside the pin. The buffer is fed from a trunk net of
-# the tree under the pin's own clock net, never through a clock gate, chosen
-# so that the pin comes closest to 20 ps before the registers' mean. The
+# buffer of its own beside the pin, driven by the macro's clock gate. The
+# gate stands at a trunk net of the tree, never behind another gate, chosen
+# so that its pins come closest to 20 ps before the registers' mean. The
 # read cycle then gains that time, and the SRAM inputs need less hold
-# padding.
-#
-# The tap net does not drive the long wire to the macro itself: a feed
-# buffer beside the tap's driver does. In run r06 the taps loaded trunk nets
-# of BUFx4 with up to five macro wires of up to 105 um, and every register
-# below those nets came up to 40 ps late (the tail of the skew). The feed
-# net drives only a buffer, so it is a trunk net held to M5 and M6, where
-# the estimate's clock wire lies, and routing moves it less than a leaf net.
-set sram_early  20.0
-set sram_cell   BUFx6f_ASAP7_75t_L
-set feed_cell   BUFx6f_ASAP7_75t_L
+# padding. The gate and its long wire add some 40 ps to the buffered feed
+# of release 1.1, so the tap lies that much higher in the tree.
+set sram_early 20.0
+set sram_cell  BUFx6f_ASAP7_75t_L
+set gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set gate_slew  45.0
 lassign [sampled_latency [get_clocks clk] ss 4] mean low high
 set target [expr {max($mean - $sram_early, $high - 55.0)}]
 puts [format "SRAM clock target at ss: %.1f ps (registers %.1f to %.1f ps, mean %.1f ps)" $target $low $high $mean]
@@ -421,125 +445,145 @@ proc tree_taps {root clock} {
     return $taps
 }
 
-# The tap whose arrival, plus the delay from it to the pin, comes closest
-# to the target; a far tap pays 0.1 ps a micron, to keep the wire short.
-# The channels hold mostly gated branches, so the nearest free trunk can
-# lie some way off.
-proc best_tap {taps x y delay} {
-    set best ""
-    set best_cost ""
-    foreach tap $taps {
-        lassign $tap net arrival tap_x tap_y
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        set cost [expr {abs($arrival + $delay - $::target) + 0.1 * [microns $distance]}]
-        if {$best_cost eq "" || $cost < $best_cost} {
-            set best $tap
-            set best_cost $cost
-        }
-    }
-    return $best
+# The gate stands at its tap's driver; detailed placement moves it to the
+# nearest free site.
+proc place_at_tap {inst tap} {
+    lassign $tap net arrival x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 }
 
-# The feed buffer stands at its tap's driver; detailed placement moves it
-# to the nearest free site.
-proc place_feed {feed tap} {
-    lassign $tap net arrival x y
-    $feed setLocation $x $y
-    $feed setPlacementStatus PLACED
+# Arrivals at a gate's macro pins, their worst distance from the target,
+# and the greatest slew at its buffers' inputs.
+proc gate_figures {pins buffers} {
+    set arrivals [lmap iterm $pins {rise_latency [get_clocks clk] [sta::db_to_sta_pin $iterm] ss}]
+    set error [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $::target)}}]]
+    set slew 0.0
+    foreach buffer $buffers {
+        set pin [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
+        set slew [expr {max($slew, [get_property $pin slew_max] * 1.0)}]
+    }
+    return [list $arrivals $error $slew]
+}
+
+# A far tap pays 0.1 ps a micron from the buffers' centre, to keep the
+# gate's wire short.
+proc tap_cost {tap x y error} {
+    lassign $tap net arrival tap_x tap_y
+    return [expr {$error + 0.1 * [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
 }
 
 set master [[ord::get_db] findMaster $sram_cell]
-set feed_master [[ord::get_db] findMaster $feed_cell]
-set taps_of [dict create]
 set sram_taps {}
 set index 0
-foreach entry $sram_pins {
-    lassign $entry iterm original
-    set macro [$iterm getInst]
-    set root  [[block] findNet $original]
+foreach name [lsort -dictionary [dict keys $sram_gates]] {
+    set gate  [[block] findInst $name]
+    set root  [[block] findNet [dict get $sram_roots $name]]
     if {$root eq "NULL"} {
-        error "clock net $original of [$macro getName] is gone after the tree"
+        error "clock net [dict get $sram_roots $name] of $name is gone after the tree"
     }
-    if {![dict exists $taps_of $original]} {
-        dict set taps_of $original [tree_taps $root [get_clocks clk]]
+    set taps [tree_taps $root [get_clocks clk]]
+    if {[llength $taps] == 0} {
+        error "no trunk under [$root getName] for $name"
     }
-    set taps [dict get $taps_of $original]
-    lassign [$iterm getAvgXY] found x y
-    set macro_box [$macro getBBox]
-    # The pins face the channel: the buffer goes just outside the halo.
-    if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
-        set buffer_x [expr {[$macro_box xMin] - [dbu 1.2] - [$master getWidth]}]
-    } else {
-        set buffer_x [expr {[$macro_box xMax] + [dbu 1.2]}]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    $gate_net setSigType CLOCK
+    set buffers {}
+    set xs {}
+    set ys {}
+    foreach iterm [dict get $sram_gates $name] {
+        set macro [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        set macro_box [$macro getBBox]
+        # The pins face the channel: the buffer goes just outside the halo.
+        if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+            set buffer_x [expr {[$macro_box xMin] - [dbu 1.2] - [$master getWidth]}]
+        } else {
+            set buffer_x [expr {[$macro_box xMax] + [dbu 1.2]}]
+        }
+        set buffer [odb::dbInst_create [block] $master sram_clock_buffer_$index]
+        set net [odb::dbNet_create [block] sram_clock_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        [$buffer findITerm A] connect $gate_net
+        $buffer setLocation $buffer_x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        lappend xs $buffer_x
+        lappend ys $y
+        incr index
     }
-    set buffer [odb::dbInst_create [block] $master sram_clock_buffer_$index]
-    set net [odb::dbNet_create [block] sram_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    set feed [odb::dbInst_create [block] $feed_master sram_clock_feed_$index]
-    set feed_net [odb::dbNet_create [block] sram_feed_$index]
-    $feed_net setSigType CLOCK
-    [$feed findITerm Y] connect $feed_net
-    [$buffer findITerm A] connect $feed_net
-    set tap [best_tap $taps $buffer_x $y 50.0]
-    if {$tap eq ""} {
-        error "no trunk under $original for [$macro getName]"
-    }
-    place_feed $feed $tap
-    [$feed findITerm A] connect [lindex $tap 0]
-    lappend sram_taps [list $iterm $feed $buffer_x $y $taps $tap]
-    incr index
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lappend sram_taps [list $name $gate [dict get $sram_gates $name] $buffers $x $y $taps]
 }
 
-# The first choice guesses 50 ps from tap to pin. Each pin then tries the
-# ten taps that the measured delay of its two buffers ranks best, and keeps
-# the one measured closest to the target, a far tap paying 0.1 ps a micron
-# for the long wire.
-estimate_parasitics -placement
-for {set index 0} {$index < [llength $sram_taps]} {incr index} {
-    lassign [lindex $sram_taps $index] iterm buffer x y taps tap
-    set input [$buffer findITerm A]
-    set buffer_delay [expr {[rise_latency [get_clocks clk] [sta::db_to_sta_pin $iterm] ss] -
-                            [rise_latency [get_clocks clk] [sta::db_to_sta_pin $input] ss]}]
-    set ranked {}
-    foreach candidate $taps {
-        lassign $candidate net arrival tap_x tap_y
-        set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-        lappend ranked [list [expr {abs($arrival + $buffer_delay - $target) + 0.1 * $distance}] $candidate]
+# The smallest gate whose slew at its buffers stays under the target, or
+# else the largest; the figures are those of the gate left in place.
+proc size_gate {gate pins buffers} {
+    foreach cell $::gate_cells {
+        $gate swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set figures [gate_figures $pins $buffers]
+        if {[lindex $figures 2] <= $::gate_slew} {
+            break
+        }
     }
+    return $figures
+}
+
+# Each gate first takes the tap that a guess of 90 ps from tap to pin ranks
+# best. It then tries the ten taps that its measured delay there ranks
+# best, each with its own gate size, and keeps the one whose latest or
+# earliest pin lies closest to the target. Slew over 60 ps costs 0.5 ps a
+# picosecond, as it spreads the pins apart between the corners.
+for {set index 0} {$index < [llength $sram_taps]} {incr index} {
+    lassign [lindex $sram_taps $index] name gate pins buffers x y taps
+    set input [$gate findITerm CLK]
+    set ranked [lsort -real -index 0 [lmap tap $taps {
+        list [tap_cost $tap $x $y [expr {abs([lindex $tap 1] + 90.0 - $target)}]] $tap}]]
+    set tap [lindex $ranked 0 1]
+    $input connect [lindex $tap 0]
+    place_at_tap $gate $tap
+    lassign [size_gate $gate $pins $buffers] arrivals error slew
+    set delay [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] -
+                     [rise_latency [get_clocks clk] [sta::db_to_sta_pin $input] ss]}]
+    set ranked [lsort -real -index 0 [lmap tap $taps {
+        list [tap_cost $tap $x $y [expr {abs([lindex $tap 1] + $delay - $target)}]] $tap}]]
     set best ""
     set best_cost ""
-    foreach pair [lrange [lsort -real -index 0 $ranked] 0 9] {
+    foreach pair [lrange $ranked 0 9] {
         set candidate [lindex $pair 1]
         $input disconnect
         $input connect [lindex $candidate 0]
-        place_feed $buffer $candidate
-        estimate_parasitics -placement
-        set pin_arrival [rise_latency [get_clocks clk] [sta::db_to_sta_pin $iterm] ss]
-        set distance [microns [expr {abs([lindex $candidate 2] - $x) + abs([lindex $candidate 3] - $y)}]]
-        set cost [expr {abs($pin_arrival - $target) + 0.1 * $distance}]
+        place_at_tap $gate $candidate
+        lassign [size_gate $gate $pins $buffers] arrivals error slew
+        set cost [expr {[tap_cost $candidate $x $y $error] + 0.5 * max(0.0, $slew - 60.0)}]
         if {$best_cost eq "" || $cost < $best_cost} {
-            set best $candidate
+            set best [list $candidate [$gate getMaster]]
             set best_cost $cost
         }
     }
+    lassign $best tap gate_master
     $input disconnect
-    $input connect [lindex $best 0]
-    place_feed $buffer $best
-    lset sram_taps $index 5 $best
+    $input connect [lindex $tap 0]
+    place_at_tap $gate $tap
+    $gate swapMaster $gate_master
+    lset sram_taps $index 6 $tap
 }
 estimate_parasitics -placement
 set_dont_touch [get_cells sram_clock_buffer_*]
-set_dont_touch [get_cells sram_clock_feed_*]
 foreach entry $sram_taps {
-    lassign $entry iterm buffer x y taps tap
-    set pin_arrival [rise_latency [get_clocks clk] [sta::db_to_sta_pin $iterm] ss]
+    lassign $entry name gate pins buffers x y tap
+    set_dont_touch [get_cells $name]
+    lassign [gate_figures $pins $buffers] arrivals error slew
     set distance [microns [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]]
-    puts [format "  %-44s fed from %-24s %6.1f um away, arrival %.1f ps" [[$iterm getInst] getName] \
-        [[[$buffer findITerm A] getNet] getName] $distance $pin_arrival]
+    puts [format "  %-36s %-18s fed from %-24s %6.1f um from its buffers, slew %.1f ps" $name \
+        [[$gate getMaster] getName] [[lindex $tap 0] getName] $distance $slew]
+    foreach iterm $pins arrival $arrivals {
+        puts [format "    %-46s arrival %.1f ps" [[$iterm getInst] getName] $arrival]
+    }
 }
 
 # ============================================================================

@@ -216,11 +216,12 @@ foreach clock_name {clk clk_reg} {
 # SRAM clock trim
 # ============================================================================
 
-# Each SRAM clock pin has a feed buffer at its tap and a buffer beside the
-# pin, chosen on the placement estimate. Routing spreads the pins over some
-# 30 ps. Both buffers of each pin are sized again so that the pin comes
-# closest to 20 ps before the flops' mean, but no earlier than 50 ps before
-# the latest flop, which keeps the skew with the SRAMs inside 60 ps.
+# Each SRAM clock pin has a buffer beside it, driven by its macro's clock
+# gate at a tap of the tree, chosen on the placement estimate. Routing
+# spreads the pins over some 30 ps. Each buffer is sized again so that its
+# pin comes closest to 20 ps before the flops' mean, but no earlier than 50
+# ps before the latest flop, which keeps the skew with the SRAMs inside 60
+# ps. A gate drives up to three pins, so it keeps its size.
 set sram_early   20.0
 set sram_window  50.0
 set sram_masters [buffer_masters {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f}]
@@ -243,9 +244,14 @@ if {[llength $sram_buffers] != 18} {
 foreach entry [lsort -dictionary -index 0 $sram_buffers] {
     set buffer [lindex $entry 1]
     set index [string range [$buffer getName] [string length sram_clock_buffer_] end]
-    set feed  [[block] findInst sram_clock_feed_$index]
-    if {$feed eq "NULL"} {
-        error "SRAM clock buffer [$buffer getName] has no feed"
+    set gate  ""
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "SRAM clock buffer [$buffer getName] is not driven by a clock gate"
     }
     set macro_pin ""
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
@@ -257,12 +263,12 @@ foreach entry [lsort -dictionary -index 0 $sram_buffers] {
         error "SRAM clock buffer [$buffer getName] drives no pin"
     }
     set before [pin_latency $clock $macro_pin]
-    release [list $feed $buffer]
+    release [list $buffer]
     for {set round 0} {$round < 2} {incr round} {
         if {abs([pin_latency $clock $macro_pin] - $sram_target) <= 2.0} {
             break
         }
-        lassign [best_swap [list $feed $buffer] $sram_masters [list pin_latency $clock $macro_pin] $sram_target] \
+        lassign [best_swap [list $buffer] $sram_masters [list pin_latency $clock $macro_pin] $sram_target] \
             error inst master
         if {$inst eq ""} {
             break
@@ -271,7 +277,7 @@ foreach entry [lsort -dictionary -index 0 $sram_buffers] {
         $inst swapMaster $master
     }
     puts [format "  %-46s %6.1f ps -> %6.1f ps  %s %s" [get_full_name $macro_pin] $before \
-        [pin_latency $clock $macro_pin] [[$feed getMaster] getName] [[$buffer getMaster] getName]]
+        [pin_latency $clock $macro_pin] [$gate getName] [[$buffer getMaster] getName]]
 }
 
 # ============================================================================

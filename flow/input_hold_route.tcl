@@ -96,7 +96,7 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
 [llength $touched] cells placed or moved, [dict size $rerouted] nets routed again"
     input_hold_figures $corners
 }
-if {$round > $hold_rounds} {
+if {[llength [input_hold_endpoints $corners $hold_target]] > 0} {
     error "input hold not met on the routed wires after $hold_rounds rounds"
 }
 puts "input hold buffers on the routed wires: [llength $hold_buffers]"
