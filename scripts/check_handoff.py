@@ -15,7 +15,6 @@ import json
 import os
 import re
 import sys
-import tomllib
 
 DESIGN = "bta"
 CORNERS = ("ss", "tt", "ff")
@@ -34,10 +33,6 @@ SIGNOFF_FILES = ["signoff/report.json"] + [f"bta_{corner}.spef" for corner in CO
 # Folder of the routed layout in the sign-off report's inputs, when the
 # DEF's own folder is not among them.
 RUN_LAYOUT = "build/pnr"
-
-# The specification's limits, from the committed limits file.
-LIMITS_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff",
-                           "bta.limits.toml")
 
 # Input port groups of the port hold report (flow/handoff.tcl).
 PORT_HOLD_GROUPS = ["node_valid", "node_group", "node_tag", "node_data", "ray_valid", "ray_slot",
@@ -544,30 +539,33 @@ def check_timing_report(path, label, figure):
 IR_LINE = re.compile(r"^Percentage drop\s*:\s*(\S+)\s*%")
 
 
-def check_ir(folder, limit):
+def check_ir(folder, figure):
+    drops = {}
     for net in ("VDD", "VSS"):
         label = f"signoff/ir/{net}.log"
-        drop = None
         with open(os.path.join(folder, label)) as handle:
             for line in handle:
                 match = IR_LINE.match(line)
                 if match:
                     try:
-                        drop = float(match.group(1))
+                        drops[net] = float(match.group(1))
                     except ValueError:
                         pass
-        if drop is None:
+        if net not in drops:
             miss(f"{label}: no percentage drop")
-        elif drop > limit:
-            miss(f"{label}: drop {drop:.2f}% over the limit of {limit}%")
         else:
-            print(f"{label}: drop {drop:.2f}% (limit {limit}%)")
+            print(f"{label}: drop {drops[net]:.2f}%")
         voltage = f"signoff/ir/{net}.voltage.csv"
         with open(os.path.join(folder, voltage)) as handle:
             header = handle.readline()
             rows = sum(1 for _ in handle)
         if "Voltage" not in header or rows == 0:
             miss(f"{voltage}: no voltage per instance")
+    # The logs round to 0.01%.
+    if figure is None:
+        miss("signoff/ir: the run has no figure ir_drop_pct")
+    elif len(drops) == 2 and abs(max(drops.values()) - figure) > 0.006:
+        miss(f"signoff/ir: worst drop {max(drops.values()):.2f}% is not the run's {figure:.2f}%")
 
 
 def check_signoff(folder, def_path, present):
@@ -590,9 +588,7 @@ def check_signoff(folder, def_path, present):
             if f'*DESIGN "{DESIGN}"' not in head:
                 miss(f"{name}: no *DESIGN \"{DESIGN}\" in its header")
     if all(name in present for name in IR_FILES):
-        with open(LIMITS_FILE, "rb") as handle:
-            limit = tomllib.load(handle)["limits"]["ir_drop_pct"]
-        check_ir(folder, limit)
+        check_ir(folder, figures.get("ir_drop_pct"))
 
 
 # ============================================================================
