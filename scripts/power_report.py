@@ -138,9 +138,14 @@ for name, cell, internal, switching, leakage, total in macros:
         if key not in activity:
             fail(f"no activity for {key}, so no enable duty or clock rate")
     clock_pin = energy * activity[f"{name}.{pin}"][0]
-    if abs(internal - clock_pin) > 0.01 * internal:
+    # The other pins (ce_in, we_in) add about 5 uW at most.
+    if clock_pin > 1.01 * internal or internal - clock_pin > max(0.01 * internal, 1e-5):
         fail(f"{name}: internal {internal:.4e} W is not clock-pin energy x edges {clock_pin:.4e} W")
-    macro_rows.append((name, cell, internal, clock_pin, total - clock_pin, activity[f"{name}.ce_in"][1]))
+    if "clk" not in activity:
+        fail("no activity for the clk port")
+    clock_duty = activity[f"{name}.{pin}"][0] / activity["clk"][0]
+    macro_rows.append((name, cell, internal, clock_pin, total - clock_pin, activity[f"{name}.ce_in"][1],
+                       energy * activity["clk"][0], clock_duty))
 
 # Netlist
 cell_of, output_net, clock_source, leaf_nets, tree_cells = {}, {}, {}, set(), set()
@@ -248,13 +253,16 @@ print(f"The clock tree row holds the tree buffers and every ICG. Macro power\nex
       f" {macro_mw:.2f} mW adder. Synthesis flattens logic names, so\ncombinational cells fall in top/flat.")
 
 ruled("3  Macro enable duty")
-print(f"{'macro':<46}{'ce_in':>7}{'clk pin':>10}{'gated':>10}")
+print(f"{'macro':<46}{'ce_in':>7}{'clk':>7}{'clk pin':>10}{'ungated':>10}{'by ce':>10}")
 saving, groups = 0.0, {}
-for name, cell, internal, clock_pin, other, duty in macro_rows:
-    print(f"{name:<46}{duty:7.4f}{mw(clock_pin)}{mw(clock_pin * duty)}")
-    saving += clock_pin * (1 - duty)
+for name, cell, internal, clock_pin, other, duty, ungated, clock_duty in macro_rows:
+    print(f"{name:<46}{duty:7.4f}{clock_duty:7.4f}{mw(clock_pin)}{mw(ungated)}{mw(ungated * duty)}")
+    saving += clock_pin - ungated * duty
     groups.setdefault(enable_group(name), set()).add(duty)
-print(f"Saving if each macro clock pulsed only when enabled: {saving * 1e3:.3f} mW")
+print("ce_in and clk are the shares of cycles with the enable set and of clock edges\n"
+      "at the macro pin; ungated is the clock-pin power at every edge of clk, and by ce\n"
+      "the clock-pin power if the pin pulsed only in enabled cycles.")
+print(f"Saving left if each macro clock pulsed only when enabled: {saving * 1e3:.3f} mW")
 print(f"{'enable group':<32}{'ce_in duty':>12}")
 for group, duties in groups.items():
     print(f"{group:<32}" + "".join(f"{duty:12.4f}" for duty in sorted(duties)))
