@@ -73,6 +73,13 @@ takes 32 x 2 = 64 cycles. The row holds two node buffers, loaded from the
 queue over a pipelined bus, so the 384 plane bits are not broadcast from one
 register to every tester and a new node starts with no gap.
 
+Each stage's registers are clocked through a clock gate that opens only
+when a ray enters the stage. The slab stages of each of the four child
+lanes have gates of their own, which open only for a child that the node
+marks valid, so an empty child slot clocks none of its lane's slab
+registers. The interval stage still loads for every child and clears the
+live bit of an empty one.
+
 With ``ROWS`` = 2 the sequencer reads one ray per cycle, ray k going to row
 k mod 2, so each row reads two banks through a 2:1 mux and a node takes 32
 cycles. With ``ROWS`` = 3 it still reads one ray per cycle, through a 4:1
@@ -332,6 +339,19 @@ cells from each port to the first branch of its tree again on the extracted
 tree, and routes them again. The SRAM clock pins are trimmed there as well,
 to 20 ps before the flops' mean but no earlier than 50 ps before the latest
 flop.
+
+Each macro clock passes a clock gate whose enable is the registered chip
+enable (``mem_ce_q``) that the macro samples on the same edge, so a macro
+is clocked only in the cycles that read or write it. The macros' views
+charge 1.345 pJ on each clock edge whatever ``ce_in`` is, and the workload
+enables a ray-state macro on 12.3% of cycles and a node-queue macro on
+2.7%. Fields 0 to 2 of a bank are always enabled together and share a
+gate, the tmin/tmax field, written alone by a tmax update, has its own, and
+the two node-queue macros share one, 9 gates in all. In ``shift`` the gates
+are held open by ``scan_en`` on their test pin. The gate stands at the tap
+of the SRAM clock in the tree and drives a buffer beside each of its macro
+pins. The tap is taken higher in the tree by the gate's delay, so the pins
+keep their time ahead of the registers.
 
 6.2 Resets
 ----------
