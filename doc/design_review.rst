@@ -15,7 +15,9 @@ more cases (S1 to S3). The change to one ray row and its new outline and
 floorplan was reviewed in the same way (C1 to C4), and the revised plan was
 read once more against the requirements (D cases). The plan for the releases
 after 1.0, with spare cells (release 1.1) and a first change in metal only
-(release 1.2), was read against the released design (E cases). Each finding
+(release 1.2), was read against the released design (E cases), and the plan
+for power recovery in release 2.0 against the released RTL, memory wrappers,
+clock-tree and ECO scripts and the macros' views (P cases). Each finding
 that held is listed below with its fix and the test or run that covers it.
 Bench runs are named by their plusargs.
 
@@ -154,6 +156,27 @@ E5   A release with ``--release`` compares with   medium   Each release has a ru
      ECO's detailed route on top of the base               30 minutes.                                  limits. CI runs the ECO's routing, GDS and
      flow.                                                                                              checks beside the base flow; the step count
                                                                                                         and time are in the README.
+P1   The released clock-tree stage takes each     high     The stage takes the gates' clock pins off    Run r20: the tree stage placed the 9 gates
+     macro pin off its net, which with a gate is           with the macro pins, searches the ungated    at taps and put all 18 pins within 10 ps of
+     the gate's output, and searches that net for          tree for taps from the gate's own clock net, their target at SS; the ECO stage's trim log
+     taps; it skips clock gates, finds no load             and places each gate at its tap, driving a   names the gate ahead of each pin buffer;
+     and stops with "no trunk". Its gate                   buffer beside each of its pins. The gate     ``make clock-report`` and ``clock-report-
+     placement moves the gate to the centre of a           move skips gates that drive macros, and the  signoff`` at SS, TT and FF count the gated
+     macro, and the ECO trim expects a feed                ECO trim finds the gate ahead of each pin    pins among the sinks. ``make check-bad-
+     buffer ahead of each pin buffer.                      buffer and sizes the buffer alone.           clock`` still fails on a spare flop behind a
+                                                                                                        gate.
+P2   One gate for three field macros driving the  medium   One BUFx6f beside each macro pin after the   The sign-off command's clock-slew,
+     75 fF of pins and some 85 um of wire is over          gate; at each candidate tap the gate takes   electrical and hold checks passed in run
+     its load and gives about 103 ps of                    the smallest ICG whose slew at its buffers   r20; the clock report gives the SRAM pins
+     transition at TT, and its delay cannot come           stays under 45 ps at SS, and the tap lies    against the registers' mean (run r20).
+     out of the macro pins' 20 ps lead, which              higher in the tree by the gate's delay.
+     pays for the hold at the macro inputs.
+P3   At the 2.0 commit ``make signoff`` would     medium   Each earlier release is rebuilt from its own The release run r22 from a clean clone of
+     still apply the release 1.2 patch to RTL              commit; at the 2.0 commit ``make signoff``   the 2.0 commit; the README's release table
+     that already carries it, prove the netlist            signs off release 2.0 alone with             gives each release's commit.
+     equal to release 1.0's RTL and start the              ``signoff/bta.toml``, its own checks and
+     ``bta_eco`` run from a database that is no            equivalence to its own RTL.
+     longer 1.1's.
 ==== ============================================ ======== ============================================ ============================================
 
 3 Open points
