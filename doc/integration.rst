@@ -8,24 +8,24 @@ Seiana-BTA ray box-test array: integration notes
 
 ``bta`` is handed over as one hard macro of 231.660 x 178.200 um with its
 signal pins on M5 and its supply pins on M9. These notes give the top what
-it needs to place, route, time and power the block, release 1.2. Release
-1.2 is release 1.1 with one change of function made in metal only on its
-spare cells: idle in STATUS now covers accepted writes (section 10). Its
-cells, places, pins, clock tree, power grid and base layers are release
-1.1's. Figures name the run that made them (``runs/runs.rst``): run r13
-made the layout of release 1.1, run r16 made the change and its record
-sign-off run, and r18, the release run, rebuilt both from a clean clone.
-Figures of r13 stand where the change leaves them as they were, which
-r16 shows. Figures of the macros' paths and power rest on their
-typical-only views and are estimates.
+it needs to place, route, time and power the block, release 2.0. Release
+2.0 is a new layout of the function of release 1.2, in which idle in STATUS
+covers accepted writes (section 10), with the SRAM clocks gated by their
+chip enables and the ray row's child lanes clocked only for valid
+children, which cut the block's power at the workload from 153.75 to
+89.54 mW (section 4). Its outline, pins, pin order, macro arrangement,
+power grid and spare clusters are those of release 1.1. Figures name the
+run that made them (``runs/runs.rst``): run r20 made the layout and its
+record sign-off run, and r22, the release run, rebuilt it from a clean
+clone. Figures of the macros' paths and power rest on their typical-only
+views and are estimates.
 
 1 Hand-off package
 ==================
 
-``make handoff`` builds the package into ``build/handoff_1.2/`` from the
-signed-off layout (``build/eco_pnr/final.*``, the change on the release 1.1
-layout in ``build/pnr``), the committed files and the whole sign-off run
-of that layout (``make signoff``). Nothing in it is committed. A file is
+``make handoff`` builds the package into ``build/handoff_2.0/`` from the
+signed-off layout (``build/pnr/final.*``), the committed files and the
+whole sign-off run of that layout (``make signoff``). Nothing in it is committed. A file is
 made again only when its own inputs change.
 
 The package has two parts. The views are written from the routed database,
@@ -59,8 +59,7 @@ File                       Content                                          Made
                            place and orientation, for the next ECO
                            (section 9)
 ``bta_spares.rpt``         the spare report: clusters, cells by master,     ``final.odb``
-                           shares and reach, the spares that release 1.2
-                           used, and its checks
+                           shares and reach, and its checks
 ``dfm/``                   the setup script that derives the three          ``flow/``, ``scripts/``,
                            manufacturability rules from the kit, the        and a count on
                            procedures that apply them, the counting script  ``final.odb``
@@ -83,10 +82,11 @@ resistances and capacitances; each is named for the corner that the sign-off
 run timed with it.
 
 ``make check-spef`` reads ``bta.v`` with each SPEF in OpenSTA, as the top
-will. In the package of run r13 each corner leaves 1,263 drivers without
+will. In the package of run r20 each corner leaves 1,260 drivers without
 parasitics, and each of them drives nothing: the 29 input ports
-``reg_wdata[31:3]``, which the register map does not use, the 1,157 open
-outputs of the logic spares, and 77 spare outputs of adder cells. The check fails if any driver with a load lacks parasitics,
+``reg_wdata[31:3]``, which the register map does not use, and 1,231 cell
+outputs, the open outputs of the logic spares and spare outputs of adder
+cells. The check fails if any driver with a load lacks parasitics,
 and does so on a SPEF that annotates one net (``make check-bad-spef``).
 
 1.2 Abstract
@@ -99,7 +99,7 @@ die, except the reserved tracks of M6 and M7 (section 5). On those two layers
 the blockage leaves each reserved track open over its wire width and one
 minimum spacing on either side, which is 0.096 um for both layers. A wire of
 the layer's own width on a reserved track then keeps the minimum spacing to
-the block's metal. In the package of run r13 the abstract leaves all 696
+the block's metal. In the package of run r20 the abstract leaves all 696
 reserved M6 tracks and all 1,207 reserved M7 tracks open, and the DFM count
 finds no block shape on any of them.
 
@@ -196,16 +196,24 @@ the top. Both run at 100 MHz in scan shift.
 
 The mean insertion delay from each clock pin to the block's sinks, and the
 skew over all sinks of ``clk`` with the macros and the spare flops, are
-given below for run r13 on the sign-off run's extraction (``make
+given below for run r20 on the sign-off run's extraction (``make
 clock-report-signoff``).
 
 ====== ================= ===================== ============
 Corner ``clk`` mean (ps) ``clk_reg`` mean (ps) ``clk`` skew
 ====== ================= ===================== ============
-SS     379.3             380.5                 38.3 ps
-TT     277.3             275.6                 30.4 ps
-FF     219.2             214.6                 26.4 ps
+SS     381.9             377.6                 42.9 ps
+TT     279.3             273.6                 35.5 ps
+FF     221.0             213.1                 35.4 ps
 ====== ================= ===================== ============
+
+Each SRAM macro's clock passes a clock gate inside the block, enabled by
+the macro's registered chip enable, so the macros are clocked only in the
+cycles that read or write them. The gates stand on the ``clk`` tree inside
+the block, and the macro pins count among the sinks above, 14.5 to 23.4 ps
+ahead of the registers' mean at SS. Nothing changes for the top: the clock
+pin, its load and the timing views' arcs are as for any other sink, and
+in scan shift ``scan_en`` holds the gates open.
 
 The specification asks for 380 ps of insertion delay so that the block
 balances with the other shader-core blocks, and for 60 ps of skew. The top's
@@ -238,9 +246,9 @@ scan chain 32                 ``clk_reg``     2.5 ns / 0 ns           2.5 ns / 0
 The constraints assume a ``BUFx2_ASAP7_75t_R`` driving each input and a
 4 fF load on every input and output; 20 ps of setup and 8 ps of hold
 uncertainty; and 5% of on-chip variation on cells and nets (10% on the
-macros). With those, the sign-off run r13 met setup with +13.7 ps at SS and
-hold with +3.3 ps at FF over all paths, the inputs included, and the skew
-between the port registers' clocks was 10.2 ps.
+macros). With those, the sign-off run r20 met setup with +16.1 ps at SS and
+hold with +6.9 ps at FF over all paths, the inputs included, and the skew
+between the port registers' clocks was 14.4 ps.
 
 2.3 Input hold without the driver
 ---------------------------------
@@ -249,38 +257,34 @@ Hold is met at every input with an ideal input transition (no driving cell)
 and the minimum input delay of zero, at every corner, so the top may drive
 an input straight from its register. Two flow stages put a buffer in front
 of each input register that needs one, after the tree and again on the
-routing (142 BUFx2 in run r13, 60 of them in the south 12 um of the core).
+routing (18 and 5 BUFx2 in run r20).
 Release 1.0 published this requirement for the top instead (``node_tag``
-9.7 ps and ``ray_data`` 2.0 ps at FF); the buffers cost no setup on those
-ports (+115.0 ps from ``node_tag`` and +89.6 ps from ``ray_data`` at SS,
-against +98.4 and +73.6 ps in release 1.0). Each timing view holds the hold
+9.7 ps and ``ray_data`` 2.0 ps at FF). Each timing view holds the hold
 constraint of every input pin against its clock, so the top's timing
 checks it.
 
 The table gives each group's worst hold slack from ``bta_port_hold_*.rpt`` of
-run r13, timed on the routed layout with no driver. On the layout of release
-1.2 (run r16) they differ by 0.16 ps at most (``scan_in`` at SS); ``ray_data`` reads
-+1.72 ps at SS and +10.12 ps at FF.
+run r20, timed on the routed layout with no driver.
 
 ============== ===== ========== ========== ==========
 Group          Ports SS (ps)    TT (ps)    FF (ps)
 ============== ===== ========== ========== ==========
-``node_valid`` 1     78.61      52.74      43.18
-``node_group`` 5     23.73      12.95      13.04
-``node_tag``   16    16.40      8.21       10.32
-``node_data``  512   31.33      13.32      12.74
-``ray_valid``  1     58.29      39.48      33.41
-``ray_slot``   10    11.59      10.19      11.73
-``ray_data``   256   1.74       4.59       10.13
-``tmax_valid`` 1     38.02      21.17      17.78
-``tmax_slot``  10    30.94      18.15      15.20
-``tmax_data``  64    24.47      13.98      11.20
-``res_credit`` 1     55.68      32.03      25.85
-``reg_req``    1     40.28      23.90      12.53
-``reg_write``  1     36.69      21.74      10.83
-``reg_addr``   4     36.15      21.33      10.50
-``reg_wdata``  32    30.06      17.55      7.85
-``scan_in``    33    17.94      9.51       9.31
+``node_valid`` 1     100.10     65.61      48.96
+``node_group`` 5     11.84      8.53       6.96
+``node_tag``   16    24.35      14.33      10.52
+``node_data``  512   40.25      19.68      11.97
+``ray_valid``  1     44.03      30.27      22.48
+``ray_slot``   10    14.44      12.65      10.94
+``ray_data``   256   6.72       7.48       6.03
+``tmax_valid`` 1     60.28      40.33      31.18
+``tmax_slot``  10    28.42      13.74      9.03
+``tmax_data``  64    26.61      12.76      7.50
+``res_credit`` 1     41.59      20.36      11.19
+``reg_req``    1     19.42      9.86       5.39
+``reg_write``  1     41.09      25.05      13.44
+``reg_addr``   4     23.75      13.16      4.56
+``reg_wdata``  32    32.76      19.37      9.31
+``scan_in``    33    19.59      12.03      8.42
 ============== ===== ========== ========== ==========
 
 The other six inputs (the two clocks, the two resets, ``scan_en`` and
@@ -289,9 +293,9 @@ taken through synchronizers and have a hold false path, and the two test
 pins are held by case analysis.
 
 The sessions that write the views report the block's worst slacks without
-the driver: setup +8.3, +142.2 and +177.9 ps, and hold +1.7, +4.6 and
-+4.2 ps, at SS, TT and FF (run r13); the worst hold paths at TT and FF are
-inside the block.
+the driver: setup +10.9, +134.1 and +175.9 ps, and hold +6.7, +7.5 and
++4.6 ps, at SS, TT and FF (run r20); the worst hold paths are at inputs,
+``ray_data`` at SS and TT and ``reg_addr`` at FF.
 
 3 Pins
 ======
@@ -316,12 +320,34 @@ of its own on the same tracks.
 
 The specification allows a static drop of 2.5% of the supply on each rail
 to the block. The sign-off run measures it with ideal supplies at the M9
-pins and 2.5 mW added to each SRAM macro. Run r13 gave 1.74% on the worst
-rail (12.1 mV), at a power of 153.7 mW, of which 118.3 mW are the macros
-(estimates). The top's drop to the block's M9 pins adds to the
-block's own: the chip's drop budget at the block's cells is the top's drop
-at the pins plus the block's 2.5%. The block leaves 0.76 points of its share
-unused.
+pins and 2.5 mW added to each SRAM macro. Run r20 gave 1.92% on the worst
+rail (13.5 mV on VDD, 1.34% on VSS). The top's drop to the block's M9 pins
+adds to the block's own: the chip's drop budget at the block's cells is the
+top's drop at the pins plus the block's 2.5%. The block leaves 0.58 points
+of its share unused.
+
+The block draws 89.54 mW at TT on the workload of the specification (run
+r20), against 153.75 mW in release 1.2, so 96 instances draw about 8.6 W.
+The table splits it by kind; the macros' figures are estimates from their
+typical views.
+
+================================ ========
+Kind                             mW
+================================ ========
+2.5 mW added to each SRAM macro  45.00
+SRAM clock pins                  7.90
+SRAM data pins and leakage       2.61
+combinational cells              17.36
+flops                            10.15
+clock tree and gates             6.53
+total                            89.54
+================================ ========
+
+The SRAM macros are clocked only when enabled, 12.3% of cycles for a
+ray-state macro and 2.7% for a node-queue macro on the workload, so the
+block's power follows its load more closely than before: a workload that
+reads and writes rays more often draws up to 3.9 mW more for each macro
+clocked every cycle. Leakage is 2.6 mW, of which 0.3 mW is in the logic.
 
 5 Routing over the block and manufacturability rules
 ====================================================
@@ -333,10 +359,10 @@ it, so the kit's own rules still apply. The counting script
 the project's root, as it sources the flow's procedures.
 
 =============================================== ============ ====================
-Rule                                            Count, r13   Scope
+Rule                                            Count, r20   Scope
 =============================================== ============ ====================
-clock trunk wire off M5 and M6                  0            646 trunk nets
-padding violations (one site each side of scan  0            38,111 padded cells
+clock trunk wire off M5 and M6                  0            817 trunk nets
+padding violations (one site each side of scan  0            38,067 padded cells
 flops and cells of five or more signal pins)
 block shapes on reserved M6 and M7 tracks       0            696 M6 and 1,207 M7
                                                              tracks
@@ -352,7 +378,7 @@ open (section 1.2).
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 100 MHz; in the functional mode both are 0. The block has full scan: 33
-chains of 17,466 flops in all, 43 to 545 flops each, the 90 spare flops
+chains of 17,474 flops in all, 43 to 545 flops each, the 90 spare flops
 included. Chains 0 to 31 are on
 ``clk`` and chain 32 on ``clk_reg``; chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``. The chains invert, because the kit's scan flop has only an
@@ -360,8 +386,8 @@ inverted output, so a chain of odd length inverts the shifted data.
 ``bta.chains`` lists each chain's clock, length and flops in shift order.
 Clock gates take ``scan_en`` on their test pin, so every register shifts. In
 test mode the port resets are used directly, without their synchronizers.
-The sign-off run times the shift mode at every corner (run r13: hold
-+3.3 ps at FF), and ``make scan-shift-final`` shifts a pattern through every
+The sign-off run times the shift mode at every corner (run r20: hold
++6.9 ps at FF), and ``make scan-shift-final`` shifts a pattern through every
 chain of the routed netlist.
 
 7 Resets
@@ -395,12 +421,12 @@ The block holds spare cells so that a fault found after the base layers
 are made can be mended in metal only, in every instance of the block. 89
 clusters stand on a grid of about 20 um over the standard-cell area, the
 channels between the macro columns included, and every standard cell lies
-within 14.51 um of a cluster's centre (run r13). Each cluster holds a
+within 14.52 um of a cluster's centre (run r20). Each cluster holds a
 TIELOx1, INVx4, BUFx4, NAND2x2, NOR2x2, AND2x4, OR2x4, XOR2x2, AO21x2,
 OA21x2, AOI21x1, OAI21x1, AO22x2, AOI22x1 and SDFHx2, all LVT; one more
 SDFHx2 with its own tie cell stands at the register block on ``clk_reg``.
-That is 1,337 cells, 1.53% of the routed cells and 1.34% of their area,
-and they are counted in every cell count and in the SLVT share.
+That is 1,337 cells, 1.51% of the placed cells (run r20), and they are
+counted in every cell count and in the SLVT share.
 
 Every spare input is tied low through its cluster's tie cell, and every
 logic spare's output is open. The spare flops hang on the ungated tree of
@@ -409,9 +435,7 @@ connected and only their data input tied, and they are links of the scan
 chains. The cells are fixed, and the logic spares, ties and tie nets are
 kept from every repair. ``bta.spares`` gives each free spare's name,
 master, cluster and place, and ``bta_spares.rpt`` the report that checked
-them. The change of release 1.2 used 19 logic spares in clusters
-``spare_08_04`` to ``spare_09_05`` of the east channel; the report lists
-them apart, and the list for the next change holds the other 1,318.
+them. No spare is used in release 2.0, so the list holds all 1,337.
 
 A metal-only change uses spares and tie cells alone: it reconnects their
 pins and reroutes signal wires and vias, and adds, removes, moves and
@@ -438,11 +462,7 @@ lost. A transfer that the core starts after the read is not covered, so the
 core must hold its ports quiet from the read to the stop. The conflict
 counters (CONFLICTS0 to 3) read as in release 1.1.
 
-The change adds no flop, port or timing exception. Its paths end at the
-core's read-hold register on ``clk``, and the register-port crossing is as
-in release 1.1. The abstract and pins are unchanged. The timing views
-differ from release 1.1's by at most 1.5 ps, on the setup and hold arcs of
-a few ``ray_data`` bits whose wires run beside the rerouted nets, and the
-worst input hold with no driver is +1.72 ps at SS (``ray_data``, +1.74 ps
-in release 1.1), in run r16.
-
+Release 1.2 made this change in metal only on release 1.1's spare cells;
+release 2.0 carries it in the RTL, with no flop, port or timing exception
+of its own. Its paths end at the core's read-hold register on ``clk``, and
+the register-port crossing is as in release 1.1.

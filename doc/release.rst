@@ -3,10 +3,87 @@ Seiana-BTA ray box-test array: release notes
 =============================================
 
 .. ---------------------------------------------------------------------------
-.. release.rst    Release notes of bta 1.2, 1.1 and 1.0
+.. release.rst    Release notes of bta 2.0, 1.2, 1.1 and 1.0
 .. ---------------------------------------------------------------------------
 
-1 Release 1.2
+1 Release 2.0
+=============
+
+Release 2.0 of ``bta`` recovers power: the block draws 89.54 mW at the
+workload, against 153.75 mW in release 1.2 and the specification's goal of
+at most 100 mW. The block is instantiated 96 times, so this is about 6.2 W
+of the GPU's budget. Release 2.0 is a new layout on all layers, with the
+outline, pins, pin order, macro arrangement, power grid and spare clusters
+of release 1.1, and its RTL carries release 1.2's function. Its figures
+come from run r19 (*Seiana-BTA run r19: power record and SRAM clock
+gating*), run r20 (*Seiana-BTA run r20: release 2.0 layout and sign-off*),
+whose whole sign-off run with ``--record`` said SIGNOFF PASS and whose 13
+own checks passed, run r21 (*Seiana-BTA run r21: DRC draws on the release
+2.0 layout*) and run r22 (*Seiana-BTA run r22: release 2.0 sign-off*), in
+which a clean clone of commit e8f900f ran ``make signoff`` with the
+command's release bars.
+
+1.1 Changes from release 1.2
+----------------------------
+
+- RTL: release 1.2's idle change is part of the RTL, the documents and the
+  testbench, which is the locked release 1.2 bench.
+- Power: each SRAM macro clock passes a clock gate enabled by the
+  registered chip enable that the macro samples on the same edge: fields 0
+  to 2 of a bank share a gate, the tmin/tmax field and the node queue have
+  their own, 9 gates in all, held open by ``scan_en`` in shift. The macros'
+  views charge their clock-pin energy on every edge, and the workload
+  enables a ray-state macro on 12.32% of cycles, so this saved 61.86 mW.
+- Power: the slab stages of the ray row's four child lanes load only for a
+  child that the node marks valid. The row's flops drew 0.58 mW less.
+- Clock tree: each gate stands at a tap of the ungated tree and drives a
+  buffer beside each of its macro pins, and the tap lies higher in the tree
+  by the gate's delay, so the macro pins keep their place 14.5 to 23.4 ps
+  ahead of the registers' mean at SS. The ECO stage's SRAM trim sizes the
+  pin buffers behind the gates.
+- Targets: ``make signoff`` signs off release 2.0 alone with
+  ``signoff/bta.toml`` and 13 own checks, equivalence of the routed
+  netlist to its own RTL and the power report among them. The patch flow
+  of release 1.2, its ``bta_eco`` configuration, its DRC stand-in and the
+  release 1.0 equivalence are no longer targets. Releases 1.0 to 1.2 are
+  rebuilt from their own commits (README).
+- Checks: ``make bench-gating`` checks on every edge that each macro clock
+  pulses exactly when its enable is set; ``make power-report`` splits a
+  run's power by kind and unit; the hand-off check compares the package's
+  IR drop with the run's figure.
+- Hand-off: the package goes to ``build/handoff_2.0``. Its spare list
+  holds all 1,337 spares.
+
+1.2 Closed
+----------
+
+- Power 89.54 mW at the workload (goal 100 mW). Setup +16.1 ps at SS and
+  hold +6.9 ps at FF on the sign-off extraction, against +13.7 ps and
+  +3.3 ps in release 1.2.
+- ``clk`` skew 42.9 ps at SS over every sink, the 18 gated macro pins
+  included, and mean insertion 381.9 ps (``clk_reg`` 377.6 ps); IR drop
+  1.92%; SLVT 24.61%; DFM counts 0, 0 and 0; input hold with no port
+  driver met at every corner (+4.56 ps at FF).
+- Latency 18 cycles and 64 cycles per node; coverage 100% and 99.4%;
+  mutants 96.7% and 95.0%.
+
+1.3 Open
+--------
+
+- DRC: see run r21 for the windows checked and those left, with their
+  reasons.
+- Operand isolation of empty child lanes (estimated 0.9 to 2.8 mW) was not
+  made. Smaller leaf buffers (about 0.4 mW) and the sort and subtracter
+  measures were below 0.5 mW.
+- A write-queue mutant survives that matters only with four writes
+  waiting in a bank, which no bench run reaches.
+- The layout of run r19 failed IR (a short row between two macros with a
+  BUFx12 leaf at its end) and the slew of a ``scan_en`` buffer; release
+  2.0's layout passed both, but the flow has no rule against either.
+- The open items of release 1.1 below stand, except that the spare set is
+  1,337 free cells.
+
+2 Release 1.2
 =============
 
 Release 1.2 of ``bta`` is the product's first change made in metal only.
@@ -23,7 +100,7 @@ that ``make`` applies to a copy (*Seiana-BTA ray box-test array: release
 commit 194f488 ran ``make signoff`` with the command's release bars. Its
 base is release 1.1, commit 69b8cea.
 
-1.1 Changes from release 1.1
+2.1 Changes from release 1.1
 ----------------------------
 
 - Function: bit 7 of STATUS, idle, is set only when no accepted ray load or
@@ -44,7 +121,7 @@ base is release 1.1, commit 69b8cea.
 - Hand-off: the package goes to ``build/handoff_1.2``. Its spare list holds
   the 1,318 spares left free, and its spare report lists the 19 used.
 
-1.2 Closed
+2.2 Closed
 ----------
 
 - Every figure of release 1.1 holds on the changed layout: setup +13.7 ps
@@ -59,7 +136,7 @@ base is release 1.1, commit 69b8cea.
 - DRC: every one of the 41 windows of 10 um that the changed nets cross
   was checked on the changed layout (run r17).
 
-1.3 Open
+2.3 Open
 --------
 
 - The open items of release 1.1 below stand, except that the spare set is
@@ -69,7 +146,7 @@ base is release 1.1, commit 69b8cea.
   counters, which alone reads a conflict counter above 127 while writes
   wait.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of ``bta`` is the spare-cell base of the product, commit
@@ -85,7 +162,7 @@ layout*), and from run r15 (*Seiana-BTA run r15: release 1.1 sign-off*), in
 which a clean clone of that commit ran ``make signoff`` with the command's
 release bars.
 
-2.1 Changes from release 1.0
+3.1 Changes from release 1.0
 ----------------------------
 
 - RTL, frozen at commit 388d967: the result output's round-robin select
@@ -110,10 +187,10 @@ release bars.
   tree and after the detailed route, and a trunk jog repair that moves both
   ends of a run.
 
-2.2 Closed and open in release 1.1
+3.2 Closed and open in release 1.1
 ----------------------------------
 
-2.2.1 Closed
+3.2.1 Closed
 ~~~~~~~~~~~~
 
 - ``clk`` at 1.45 GHz at SS with OCV: setup +13.7 ps; hold +3.3 ps at FF in
@@ -133,7 +210,7 @@ release bars.
 - DRC, LVS, equivalence, crossings, coverage (100% lines, 99.4% branches)
   and mutants (96.7% and 100%) as the command judges them.
 
-2.2.2 Open
+3.2.2 Open
 ~~~~~~~~~~
 
 - The SRAM macros have typical-only views; every figure of their paths,
@@ -149,7 +226,7 @@ release bars.
 - The insertion delay is aimed by a router-to-sign-off offset of 7.1 ps;
   r13 showed 6.5 ps.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of ``bta`` is the one-row block (``ROWS`` = 1) of commit 98a333c:
@@ -161,7 +238,7 @@ the sign-off command's release bars: the command said SIGNOFF PASS (29
 checks passed, five had nothing to judge, nothing open) and the project's 10
 own checks passed. The clone rebuilt the layout of r11 exactly.
 
-3.1 Closed
+4.1 Closed
 ----------
 
 Every target of the specification is met in r12, or in r11 on the same
@@ -184,7 +261,7 @@ layout where the release run did not measure it:
 - DRC, LVS, equivalence, crossings, coverage (100% lines, 99.4% branches)
   and mutants (96.7% and 100%) as the command judges them.
 
-3.2 Open
+4.2 Open
 --------
 
 - Input hold without the port driver is not met inside the block: the top
