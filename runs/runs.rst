@@ -50,6 +50,9 @@ r13   1    18f1694   sign-off    +13.7    0        +3.3  n/a      pass  13,655  
 r15   1    69b8cea   release     +13.7    0        +3.3  n/a      pass  13,655     69,039, 87,199
 r16   1    a3e3032   change      +13.7    0        +3.3  n/a      pass  13,655     69,108, 87,199
 r18   1    194f488   release     +13.7    0        +3.3  n/a      pass  13,655     69,108, 87,199
+r19   1    cc81872   sign-off    +5.9     0        +8.1  n/a      pass  13,846     69,055, 89,212
+r20   1    42ab0d4   routed      +10.9    0        +7.3  0        0     13,970     69,167, 94,483
+r20   1    42ab0d4   sign-off    +16.1    0        +6.9  n/a      pass  13,797     69,167, 88,549
 ===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
 Area is the synthesized standard-cell area, and for r04 to r07 and r09 to
@@ -60,7 +63,10 @@ the overflow of a trial global route; their placed counts leave the macros
 out. The sign-off rows give the sign-off command's cell area, which
 leaves out fill, decap and tap cells. The change row of r16 is the sign-off
 run of release 1.2's metal-only change on the layout of r13, and its
-synthesized count is that of the 1.2 RTL, against which it is proved. The
+synthesized count is that of the 1.2 RTL, against which it is proved. r19
+and r20 are release 2.0: r19 gated the SRAM clocks alone and its sign-off
+run failed three checks (run r19), r20 added the child-lane enables. Their
+commit is that of the RTL; the flow scripts are those of bce0a92. The
 macros add 14,348 um2. Cell
 counts of r01 to r07 include the 18 macros. r01 was made on a working copy of the RTL
 before its first commit, so it has no commit.
@@ -81,9 +87,12 @@ spare cells and input hold*, *Seiana-BTA run r14: DRC draws on the release
 1.1 layout* and *Seiana-BTA run r15: release 1.1 sign-off*, and for
 release 1.2 *Seiana-BTA run r16: release 1.2 change in metal only*,
 *Seiana-BTA run r17: DRC over the changed windows* and *Seiana-BTA run r18:
-release 1.2 sign-off*. r15 rebuilt the
+release 1.2 sign-off*, and for release 2.0 *Seiana-BTA run r19: power
+record and SRAM clock gating* and *Seiana-BTA run r20: release 2.0 layout
+and sign-off*. r15 rebuilt the
 layout of r13 from a clean clone, with the same routed DEF. r12 rebuilt the layout of r11 from a clean
 clone, with the same routed DEF, and ran the command with its release bars. r07
 starts from the placement of r06, and r09 from that of r08. The sign-off command keeps the
-main figures of the last recorded whole run of each configuration (``bta``
-and ``bta_eco``) in ``runs/signoff.csv``, which it writes itself.
+main figures of the last recorded whole run of each configuration (``bta``,
+now run r20, and ``bta_eco``, run r16) in ``runs/signoff.csv``, which it
+writes itself.
