@@ -14,8 +14,12 @@ folder covered. Needs the klayout module.
 A window is located by the clipped shapes of its layout: the median centre
 of the bounding boxes of the layers whose shapes span about one window
 (0.8 to 1.3 pitches each way), since the clip keeps a margin around the
-window and a layer with few shapes in it spans less. Exits 1 if a window cannot be located or two windows of one run
-fall on the same place.
+window and a layer with few shapes in it spans less. A window inside a
+macro may have no such layer; each axis is then taken on its own, from the
+layers that span about one pitch along it or else from the span of the
+shapes under 2 um, and the window is printed as located axis by axis.
+Exits 1 if a window cannot be located or two windows of one run fall on
+the same place.
 """
 import collections
 import glob
@@ -30,24 +34,56 @@ import klayout.db as db
 WINDOW_UM = 10.0
 
 
-def window_place(path, pitch_x, pitch_y, columns, rows):
+def small_shape_centre(layout, top, axis, limit_um=2.0):
+    """Midpoint of the span of the shapes under limit_um along one axis.
+    The clip keeps whole shapes that touch the window, so small ones lie
+    within the window give or take their own size."""
+    low, high = None, None
+    for index in layout.layer_indexes():
+        for shape in db.Region(top.begin_shapes_rec(index)).each():
+            box = shape.bbox().to_dtype(layout.dbu)
+            size = box.width() if axis == "x" else box.height()
+            if size >= limit_um:
+                continue
+            start = box.left if axis == "x" else box.bottom
+            end = box.right if axis == "x" else box.top
+            low = start if low is None else min(low, start)
+            high = end if high is None else max(high, end)
+    return None if low is None else (low + high) / 2.0
+
+
+def window_place(path, pitch_x, pitch_y, columns, rows, fallback=True):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    centres_x, centres_y = [], []
+    both_x, both_y, only_x, only_y = [], [], [], []
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
-        if (0.8 * pitch_x <= box.width() <= 1.3 * pitch_x
-                and 0.8 * pitch_y <= box.height() <= 1.3 * pitch_y):
-            centres_x.append(box.center().x)
-            centres_y.append(box.center().y)
-    if not centres_x:
+        fits_x = 0.8 * pitch_x <= box.width() <= 1.3 * pitch_x
+        fits_y = 0.8 * pitch_y <= box.height() <= 1.3 * pitch_y
+        if fits_x and fits_y:
+            both_x.append(box.center().x)
+            both_y.append(box.center().y)
+        if fits_x:
+            only_x.append(box.center().x)
+        if fits_y:
+            only_y.append(box.center().y)
+    if both_x:
+        centre_x, centre_y = statistics.median(both_x), statistics.median(both_y)
+    elif not fallback:
         return None
-    column = math.floor(statistics.median(centres_x) / pitch_x)
-    row = math.floor(statistics.median(centres_y) / pitch_y)
+    else:
+        # A window inside a macro holds few layers of its size: each axis
+        # is then taken on its own, from the layers or the small shapes.
+        centre_x = statistics.median(only_x) if only_x else small_shape_centre(layout, top, "x")
+        centre_y = statistics.median(only_y) if only_y else small_shape_centre(layout, top, "y")
+        if centre_x is None or centre_y is None:
+            return None
+    column = math.floor(centre_x / pitch_x)
+    row = math.floor(centre_y / pitch_y)
     if not (0 <= column < columns and 0 <= row < rows):
         return None
     return column, row
@@ -69,7 +105,12 @@ def main():
         files = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
         places = []
         for path in files:
-            place = window_place(path, pitch_x, pitch_y, columns, rows)
+            place = window_place(path, pitch_x, pitch_y, columns, rows, fallback=False)
+            if place is None:
+                place = window_place(path, pitch_x, pitch_y, columns, rows)
+                if place is not None:
+                    print(f"{folder}: {os.path.basename(path)} located axis by axis at "
+                          f"{place[0]},{place[1]}")
             if place is None:
                 print(f"{folder}: cannot locate {os.path.basename(path)}")
                 failed = True
