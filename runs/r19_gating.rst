@@ -11,9 +11,11 @@ Seiana-BTA run r19: power record and SRAM clock gating
 
 r19 is the first layout of release 2.0. Its RTL is release 1.2's function
 with the SRAM clocks gated (commit cc81872), and its flow scripts are those
-of commit bce0a92. ``make final`` built the layout in 17 minutes on 4
-threads, and ``make signoff SIGNOFF_FLAGS=--record`` ran the whole sign-off
-command on it (56 minutes on 4 cores). The child-lane enables of the ray row
+of commit bce0a92. ``make final`` built the layout on 4 threads; its routed
+input-hold stage stopped once, on a final check that judged the endpoints
+before the last round's repair, and was run again once that was fixed.
+``make signoff SIGNOFF_FLAGS=--record`` then ran the whole sign-off
+command on it (49 minutes on 4 cores). The child-lane enables of the ray row
 (commit 42ab0d4) were committed while the command ran, and the own checks
 of ``make signoff`` were stopped before they started, since they would have
 rebuilt the layout from the new RTL. The power record below, taken before

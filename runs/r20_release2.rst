@@ -11,11 +11,11 @@ Seiana-BTA run r20: release 2.0 layout and sign-off
 
 r20 is the layout of release 2.0: the RTL of commit 42ab0d4 (release 1.2's
 function, gated SRAM clocks and the child-lane enables of the ray row) with
-the flow scripts of commit bce0a92. ``make final`` built it in 17 minutes on
+the flow scripts of commit bce0a92. ``make final`` built it in 6 minutes on
 4 threads, in a second working folder while run r19 still read the first,
 and the layout was then copied into the build folder. ``make signoff
-SIGNOFF_FLAGS=--record`` ran the whole sign-off command on it (56 minutes
-on 4 cores) and then the 13 own checks. Later commits change no input of
+SIGNOFF_FLAGS=--record`` ran the whole sign-off command on it (50 minutes
+on 4 cores, beside DRC draws) and then the 13 own checks. Later commits change no input of
 the run. The picture shows the routed layout.
 
 .. image:: images/r20_route.png
@@ -44,19 +44,19 @@ arrivals and slews at its macro pins, at SS on the sign-off command's
 extraction. The registers' mean at SS is 381.9 ps, so the pins lie 14.5 to
 23.4 ps ahead of it (18.0 ps on average), as release 1.1 aims.
 
-===================================== ====== ============== ============== ===============
-Gate                                  Master Clock pin (ps) Pins (ps)       Pin slew (ps)
-===================================== ====== ============== ============== ===============
-``u_node_queue.u_ram_gate``           ICGx5  266.1           364.0, 367.4   43.4, 44.3
-``g_bank[0].u_ram_gate``              ICGx5  252.9           361.4 to 365.8 43.5 to 43.8
-``g_bank[0].u_tmax_ram_gate``         ICGx5  267.6           361.2          43.6
-``g_bank[1].u_ram_gate``              ICGx5  251.7           362.8 to 366.1 43.3 to 61.5
-``g_bank[1].u_tmax_ram_gate``         ICGx5  272.8           366.7          43.1
-``g_bank[2].u_ram_gate``              ICGx5  252.9           361.4 to 367.2 43.2 to 43.3
-``g_bank[2].u_tmax_ram_gate``         ICGx4  272.9           358.5          43.5
-``g_bank[3].u_ram_gate``              ICGx5  251.7           361.8 to 364.8 43.4 to 61.8
-``g_bank[3].u_tmax_ram_gate``         ICGx4  266.1           366.6          61.4
-===================================== ====== ============== ============== ===============
+============================= ====== ============== ============== =============
+Gate                          Master Clock pin (ps) Pins (ps)      Pin slew (ps)
+============================= ====== ============== ============== =============
+``u_node_queue.u_ram_gate``   ICGx5  266.1          364.0, 367.4   43.4, 44.3
+``g_bank[0].u_ram_gate``      ICGx5  252.9          361.4 to 365.8 43.5 to 43.8
+``g_bank[0].u_tmax_ram_gate`` ICGx5  267.6          361.2          43.6
+``g_bank[1].u_ram_gate``      ICGx5  251.7          362.8 to 366.1 43.3 to 61.5
+``g_bank[1].u_tmax_ram_gate`` ICGx5  272.8          366.7          43.1
+``g_bank[2].u_ram_gate``      ICGx5  252.9          361.4 to 367.2 43.2 to 43.3
+``g_bank[2].u_tmax_ram_gate`` ICGx4  272.9          358.5          43.5
+``g_bank[3].u_ram_gate``      ICGx5  251.7          361.8 to 364.8 43.4 to 61.8
+``g_bank[3].u_tmax_ram_gate`` ICGx4  266.1          366.6          61.4
+============================= ====== ============== ============== =============
 
 The gates' own slew at their buffers' inputs is 37.3 to 76.8 ps at SS and at
 most 60.7 ps at TT; the macro pins see at most 40.8 ps at TT, where the
