@@ -53,6 +53,7 @@ r18   1    194f488   release     +13.7    0        +3.3  n/a      pass  13,655  
 r19   1    cc81872   sign-off    +5.9     0        +8.1  n/a      pass  13,846     69,055, 89,212
 r20   1    42ab0d4   routed      +10.9    0        +7.3  0        0     13,970     69,167, 94,483
 r20   1    42ab0d4   sign-off    +16.1    0        +6.9  n/a      pass  13,797     69,167, 88,549
+r22   1    e8f900f   release     +16.1    0        +6.9  n/a      pass  13,797     69,167, 88,549
 ===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
 Area is the synthesized standard-cell area, and for r04 to r07 and r09 to
@@ -88,8 +89,10 @@ spare cells and input hold*, *Seiana-BTA run r14: DRC draws on the release
 release 1.2 *Seiana-BTA run r16: release 1.2 change in metal only*,
 *Seiana-BTA run r17: DRC over the changed windows* and *Seiana-BTA run r18:
 release 1.2 sign-off*, and for release 2.0 *Seiana-BTA run r19: power
-record and SRAM clock gating* and *Seiana-BTA run r20: release 2.0 layout
-and sign-off*. r15 rebuilt the
+record and SRAM clock gating*, *Seiana-BTA run r20: release 2.0 layout
+and sign-off*, *Seiana-BTA run r21: DRC draws on the release 2.0 layout*
+and *Seiana-BTA run r22: release 2.0 sign-off*. r22 rebuilt the layout of
+r20 from a clean clone, with the same routed DEF. r15 rebuilt the
 layout of r13 from a clean clone, with the same routed DEF. r12 rebuilt the layout of r11 from a clean
 clone, with the same routed DEF, and ran the command with its release bars. r07
 starts from the placement of r06, and r09 from that of r08. The sign-off command keeps the
