@@ -94,7 +94,7 @@ made the figure. Runs are recorded in `runs/`; cell counts include the
 | Spare cells | about 1% of placed cells, every cell within about 15 um of a cluster | 1,337 (89 clusters and the `clk_reg` flop), 1.51% of placed cells; 14.52 um | r20 spare report |
 | SLVT share | <= 35% of cells | 24.61% routed, spares included, fill and taps left out | r20 |
 | Outline | 1.3:1, long edge south; die area <= 41,300 um2 | die 231.660 x 178.200 um (41,282 um2), core 228.852 x 176.040 um, 1.300 | r20 |
-| Starting utilization | 62% | 62.12% of the core, from the synthesized netlist of release 1.1, whose outline is kept | r13 |
+| Starting utilization | 62% | 62.16% of the core, from the synthesized netlist, in release 1.1's outline | r20 floorplan |
 | Pin sides and order | south wide ports in order, north control | 955 south on M5 at 0.240 um, 143 north, in order | r20 floorplan check |
 | Scan | full scan, 33 chains | 32 chains on `clk`, 1 on `clk_reg`, 43 to 545 flops with the spare flops, shifted in simulation on the routed netlist; SRAM clock gates held open by `scan_en` | r20 |
 | Clock skew | 60 ps over every sink | `clk` 42.9 ps at SS, 35.5 at TT, 35.4 at FF, the 18 gated SRAM pins and the spare flops included, sign-off extraction | r20 clock report |
