@@ -70,8 +70,10 @@ command's release bars.
 1.3 Open
 --------
 
-- DRC: see run r21 for the windows checked and those left, with their
-  reasons.
+- DRC: the whole run's draw and 41 seeded draws checked 384 of the 432
+  windows of 10 um, and each passed. 41 windows were cut by none of 107
+  probed draws, 40 of them mostly over SRAM macros, and 7 only by seeds
+  whose draws were not run (run r21).
 - Operand isolation of empty child lanes (estimated 0.9 to 2.8 mW) was not
   made. Smaller leaf buffers (about 0.4 mW) and the sort and subtracter
   measures were below 0.5 mW.

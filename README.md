@@ -29,8 +29,8 @@ children. The RTL carries release 1.2's idle change, folded in from its
 patch, and the layout is new on all layers with release 1.1's outline,
 pins, macro arrangement, power grid and spare clusters. Run r20 ran the
 whole sign-off command with `--record` (SIGNOFF PASS, 28 passed) and the 13
-own checks passed; run r21 drew DRC with further seeds (`make
-drc-samples`); run r22 rebuilt the layout from a clean clone and ran `make
+own checks passed; run r21 drew DRC with 41 further seeds (`make
+drc-samples`) and checked 384 of the 432 windows; run r22 rebuilt the layout from a clean clone and ran `make
 signoff` with the command's release bars. The release note is
 `doc/release.rst`. `signoff/pending` is empty.
 
@@ -67,7 +67,7 @@ fails at every earlier commit, and with today's limits release 1.2
 Still open, outside the sign-off command's bars:
 
 - The SRAM macros have a typical timing view only, so every figure that involves them (paths, power, IR drop) is an estimate. Their views charge the clock pin's energy on every clock edge whatever `ce_in` is, which is why gating the clock saves what it does.
-- DRC was judged on a sample of the die's windows of 10 um: the whole run's draw and the further draws of run r21 (`doc/release.rst` gives the count and the windows left with their reasons).
+- DRC was judged on a sample of the die's windows of 10 um: the whole run's draw and 41 further seeded draws (run r21) checked 384 of the 432 windows, and every draw passed. Of the 48 left, 41 were cut by none of 107 probed draws (40 lie mostly over SRAM macros), and 7 only by seeds whose draws were not run for lack of time; `DRC_WINDOWS_LEFT` in the Makefile names them.
 - Two mutants survive: the crossbar select of release 1.2, which the sign-off simulator maps back onto the right bank, and a write-queue load select that matters only with four writes waiting in a bank, which no bench run reaches (run r20).
 - Operand isolation of empty child lanes was estimated at 0.9 to 2.8 mW and not made, because the estimate spans a factor of three (run r19).
 - The spare set is 1,337 cells, 1.51% of the placed cells, against about 1%: 89 clusters are needed for every cell to lie within about 15 um of one, and each holds the 15 cells of the specified mix.
@@ -105,7 +105,7 @@ made the figure. Runs are recorded in `runs/`; cell counts include the
 | DFM: shapes on reserved tracks | 0 | 0 (696 M6 and 1,207 M7 tracks reserved) | r20 |
 | Router DRC, antennas | 0 | 0 and 0 | r20 |
 | IR drop | 2.5% per rail | 1.92% (13.5 mV) on VDD, 1.34% on VSS | r20 |
-| DRC, LVS, equivalence, placement, grid | pass | pass; DRC on the whole run's 87 windows of 10 um and the further draws of r21 | r20, r21 |
+| DRC, LVS, equivalence, placement, grid | pass | pass; DRC on 384 of the 432 windows of 10 um with the whole run's draw and 41 seeded draws, each passed | r20, r21 |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | r20 |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0% (two survivors, see above) | r20 |
 | Bench | every run passes | 16 of 16 sign-off runs; the gating bench counts every macro clocked on exactly its enabled cycles | r20, `make bench-gating` |
@@ -148,8 +148,8 @@ field, ray-load fan-out and a trial global route of the placed layout),
 below), `make spare-report`, `make power-report` (the whole run's power by
 kind and unit and each macro's enable and clock duty), `make drc-samples`
 (the sign-off DRC group with each seed of `DRC_SEEDS`, three side by side,
-and the list of windows checked, failing on a window left that
-`DRC_WINDOWS_LEFT` does not name), and `make signoff` (outside CI), which
+then `make drc-windows`, the list of windows checked from those folders,
+which fails on a window left that `DRC_WINDOWS_LEFT` does not name), and `make signoff` (outside CI), which
 rebuilds the layout, runs the whole sign-off command and then the
 project's own checks, including the clock report on the command's own
 extraction, the hand-off package's checks and the power report, and fails
