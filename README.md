@@ -30,8 +30,10 @@ patch, and the layout is new on all layers with release 1.1's outline,
 pins, macro arrangement, power grid and spare clusters. Run r20 ran the
 whole sign-off command with `--record` (SIGNOFF PASS, 28 passed) and the 13
 own checks passed; run r21 drew DRC with 41 further seeds (`make
-drc-samples`) and checked 384 of the 432 windows; run r22 rebuilt the layout from a clean clone and ran `make
-signoff` with the command's release bars. The release note is
+drc-samples`) and checked 384 of the 432 windows; run r22 rebuilt the
+layout from a clean clone with the same routed DEF and ran `make signoff`
+with the command's release bars (SIGNOFF PASS, 29 passed, the record 16
+of 16, and the 13 own checks). The release note is
 `doc/release.rst`. `signoff/pending` is empty.
 
 The row count (`ROWS`, 1 to 3) is the size parameter; one row, the value in
