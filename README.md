@@ -134,8 +134,8 @@ report checks' bad cases. The package's sign-off part and the power report
 need the whole sign-off run, so CI does not build them; `make signoff`
 does. A miss of the project's own clock report passes in CI only while
 `signoff/pending` lists it. It ends with a count of passed and failed
-steps (34 steps, 1,090 s of steps, about 18 minutes on 4 threads, in a
-clean-clone run of commit a1b518d beside other runs).
+steps (34 steps, 969 s of steps, about 16 minutes on 4 threads, in a
+clean-clone run of commit 0a77634).
 
 Required tools: the sign-off command `signoff`, which alone signs the design
 off, and the synthesis, place-and-route, simulation and equivalence tools
