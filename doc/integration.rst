@@ -397,9 +397,11 @@ chain of the routed netlist.
 (``clk_reg``), both active low. Each is taken into its domain through a
 two-flop synchronizer inside the block, so the top needs no reset
 synchronizer for them; the internal reset starts and ends two cycles after
-the pin. Each must stay low for at least 25 ns (*Seiana-BTA ray box-test
-array: interface*, section 7.2), and either may be applied alone while the
-other domain runs. ``rst_n`` also resets the result receiver, because the
+the pin. Each must stay low for at least 4 ``clk_reg`` cycles plus 3 ``clk``
+cycles, with both clocks running while the pin is low (25 ns at the rated
+clocks; *Seiana-BTA ray box-test array: interface*, section 7.2), and either
+may be applied alone while the other domain runs. At power-up the register
+port must be reset before the core leaves its first reset. ``rst_n`` also resets the result receiver, because the
 block's credit counter restarts at the receiver's depth
 (``RESULT_CREDITS``).
 
@@ -458,7 +460,7 @@ and tmax update accepted before the core took the read has reached the
 ray-state memories, at any ratio of ``clk`` to ``clk_reg``. The shader core
 may therefore stop ``clk`` or assert ``rst_n`` once it reads idle with no
 node, ray or tmax transfer of its own outstanding, and no accepted write is
-lost. A transfer that the core starts after the read is not covered, so the
+lost. ``clk`` must run while ``rst_n`` is low. A transfer that the core starts after the read is not covered, so the
 core must hold its ports quiet from the read to the stop. The conflict
 counters (CONFLICTS0 to 3) read as in release 1.1.
 

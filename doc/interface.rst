@@ -145,7 +145,9 @@ waiting for ready. Every transfer is accepted and never lost.
 
 The block holds up to 66 nodes that have not started: 64 in the node queue
 and 2 in the node buffers, which are loaded ahead of their start.
-``node_ready`` is low when no more can be held. ``ray_ready`` and
+``node_ready`` is low only while the node queue holds 64 nodes. A node keeps
+its node buffer while it is in progress, so fewer than 66 nodes wait then.
+``ray_ready`` and
 ``tmax_ready`` are one signal. It is low while the load and the update held
 at the pins wait for free entries in the write queue of a bank they name
 (section 5), so under bank conflicts a port may stall for a few cycles, and
@@ -228,7 +230,7 @@ Cycles  Stage group                                    Registers loaded         
 13-14   sort of each half and the cross pairs          ``s13_*``, ``s14_*``           each half
 15-16   rank, nearest distance and packing             ``res_hit``, ``res_order``,    two cycles
                                                        ``res_dist``
-17      result buffer entry (bypassed when empty)      buffer entry                   one cycle
+17      result buffer entry                            buffer entry                   one cycle
 18      output register                                ``res_*`` outputs              one cycle
 ======= ============================================== ============================== ==========
 
@@ -274,7 +276,10 @@ grant of the bank, at most, one row                         a + 9
 grant of the bank, at most, two or three rows               a + 10
 =========================================================== =========
 
-A write is written into its bank in the cycle after its grant. When no
+A write is written into its bank in the cycle after its grant. A read takes
+its bank two cycles before its ray-state read cycle, so a write with no wait
+accepted in cycle a displaces a read of its bank whose ray-state read cycle
+is a + 5. When no
 earlier node holds it back, the read of lane 0 of a node accepted in cycle n
 comes in cycle n + 10 or six cycles after the grant of the last write that
 case 1 below makes it wait for, whichever is later. Writes can therefore
@@ -317,9 +322,10 @@ first ``clk_reg`` edge that sees ``reg_req`` high, performs the access in the
 core domain and raises ``reg_ack``. ``reg_rdata`` holds the value read while
 ``reg_ack`` is high (zero for a write). The master then drops ``reg_req``, and
 the block drops ``reg_ack`` once the core has seen the request fall. The
-master must not raise ``reg_req`` again before ``reg_ack`` is low. An access
-takes about 3 ``clk_reg`` cycles and 4 ``clk`` cycles from ``reg_req`` to
-``reg_ack``.
+master must not raise ``reg_req`` again before ``reg_ack`` is low.
+``reg_ack`` rises within 3 ``clk_reg`` cycles plus 3 ``clk`` cycles of the
+``clk_reg`` edge that captures the request, and falls within the same time of
+the edge that sees ``reg_req`` low.
 
 6.2 Map
 -------
@@ -331,7 +337,7 @@ addresses read zero.
 Addr   Name        Access Reset   Content
 ====== =========== ====== ======= ================================================
 0      CTRL        RW     0x3     [0] enable, [1] count enable, [2] clear counters
-                                  (write 1, reads 0)
+                                  (write 1, reads 0), [31:3] read 0
 1      STATUS      RO     0x80    [6:0] nodes waiting, [7] idle, no node,
                                   result or write pending
 2 to 5 CONFLICTS0  RO     0       saturating count of displaced reads in banks
@@ -377,11 +383,14 @@ accepted before the reset may or may not be applied. A register access whose
 request reaches the core during its reset completes after the reset, and a
 write may then be applied twice. An access whose acknowledge had already left
 the core may complete during the reset, and its write is then undone by the
-reset. The core's read-data hold register is not reset, so ``reg_rdata`` stays
+reset. If ``reg_req`` is still high when the core leaves the reset, the core
+performs the access again. The core's read-data hold register is not reset, so ``reg_rdata`` stays
 stable until the request falls.
 
 A register-port reset alone drops any open access, whose write may or may not
-be applied, and leaves the core running.
+be applied, and leaves the core running. A request raised during the
+register-port reset is captured on the first ``clk_reg`` edge after that reset
+ends.
 
 7.2 Minimum length
 ------------------
@@ -393,12 +402,17 @@ acknowledge plus the core's own synchronizer of 3 ``clk`` cycles. After a
 register-port reset the core must see the request fall and drop its
 acknowledge, which the register side sees after the same time.
 
-============== ========= ==================================================
-Reset          Minimum   Derivation
-============== ========= ==================================================
-``rst_n``      25 ns     4 ``clk_reg`` cycles plus 3 ``clk`` cycles, rounded up
-``rst_reg_n``  25 ns     the same handshake seen from the register side
-============== ========= ==================================================
+============== =============================================== =========================
+Reset          Minimum                                         Derivation
+============== =============================================== =========================
+``rst_n``      4 ``clk_reg`` cycles plus 3 ``clk`` cycles,     the core sees the level
+               with both clocks running while the pin is low   of ``reg_req``
+               (25 ns at the rated clocks)
+``rst_reg_n``  4 ``clk_reg`` cycles plus 3 ``clk`` cycles,     the same handshake seen
+               with both clocks running while the pin is low   from the register side
+               (25 ns at the rated clocks)
+============== =============================================== =========================
 
 Both resets may be applied together, and each may be applied alone while the
-other domain runs.
+other domain runs. At power-up the register port must be reset before the core
+leaves its first reset.
