@@ -258,3 +258,91 @@ bench-store-miter-bad: $(STORE_MITER_DIR)/variant.v
 	         echo "bench-store-miter-bad: ended without a counterexample" >&2; exit 1; }; \
 	grep 'failed assertion' $(STORE_MITER_DIR)/entry_reads_first.log; \
 	echo "bench-store-miter-bad: the copies differed as intended"
+
+# ============================================================================
+# Register reads across a core reset, and node spacing
+# ============================================================================
+
+# Both benches drive bta at its pins only. The reset-read bench sweeps the
+# fall of rst_n over register reads in steps of 0.25 ns and checks the word
+# each read returns. The node-stream bench times lane 0 of every node
+# against the no-gap rule of a stream, over bursts, pauses and random
+# traffic. An entry is bench:ROWS:plusargs. Every run must end with BENCH
+# PASS and print its summary. The same runs on the RTL of commit
+# b4f9ab4 must each fail on the message of its bench.
+FAULTS_BEFORE      := b4f9ab4
+FAULTS_BEFORE_DIR  := $(BENCH_DIR)/faults_before
+FAULTS_OTHER_SRC    = macros/fakeram7_64x256.v macros/fakeram_256x64.v $(BENCH_CELLS)
+BENCH_FAULTS_RUNS  := reset_read:1:case=all \
+                      node_stream:1:run=exact \
+                      node_stream:1:run=pause_sweep \
+                      node_stream:2:run=stream \
+                      node_stream:3:run=stream \
+                      node_stream:2:run=pause_sweep \
+                      node_stream:3:run=pause_sweep \
+                      node_stream:1:run=random+seed=1 \
+                      node_stream:2:run=random+seed=1 \
+                      node_stream:3:run=random+seed=1
+
+FAULTS_SUMMARY_reset_read  := ^reset-read: [a-z]* [A-Z0-9]* [0-9]* points,
+FAULTS_SUMMARY_node_stream := ^node-stream: ROWS [0-9] [a-z_]*: [0-9]* nodes,
+FAULTS_MESSAGE_reset_read  := reset-read: .*where the pre-reset word [0-9a-f]* is required
+FAULTS_MESSAGE_node_stream := node-stream: .*lane 0 at n+[0-9]*, expected n+[0-9]* .*a gap of [0-9]* cycles
+
+.PHONY: bench-faults bench-faults-before
+
+bench-faults:
+	@mkdir -p $(BENCH_DIR)
+	@failed=""; \
+	for entry in $(BENCH_FAULTS_RUNS); do \
+	    bench=$${entry%%:*}; rest=$${entry#*:}; rows=$${rest%%:*}; run=$${rest#*:}; \
+	    log=$(BENCH_DIR)/faults.$$bench.rows$$rows.$$run.log; \
+	    case $$bench in \
+	        reset_read) summary='$(FAULTS_SUMMARY_reset_read)' ;; \
+	        *)          summary='$(FAULTS_SUMMARY_node_stream)' ;; \
+	    esac; \
+	    if $(BENCH_SIM) -DBTA_ROWS=$$rows $(shell sed -e 's@//.*@@' rtl/bta.f) $(FAULTS_OTHER_SRC) \
+	           bench/bta_$${bench}_tb.sv --top bta_$${bench}_tb $$(echo +$$run | sed 's/+/ +/g') \
+	           +period_ns=0.68965 > $$log 2>&1 \
+	       && tail -1 $$log | grep -qx 'BENCH PASS' && grep -q "$$summary" $$log; then \
+	        echo "$$bench ROWS=$$rows $$run: BENCH PASS"; grep -h "$$summary" $$log; \
+	    else \
+	        grep -h -m 3 -E '^(ERROR|FATAL)' $$log; \
+	        echo "bench-faults: $$bench ROWS=$$rows $$run did not pass, see $$log" >&2; \
+	        failed="$$failed $$bench:$$rows:$$run"; \
+	    fi; \
+	done; \
+	test -z "$$failed" || { echo "bench-faults: failed:$$failed" >&2; exit 1; }
+
+bench-faults-before:
+	@mkdir -p $(FAULTS_BEFORE_DIR)/rtl
+	@git show $(FAULTS_BEFORE):rtl/bta.f > $(FAULTS_BEFORE_DIR)/rtl/bta.f \
+	    || { echo "bench-faults-before: no rtl/bta.f at $(FAULTS_BEFORE)" >&2; exit 1; }; \
+	for file in $$(sed -e 's@//.*@@' $(FAULTS_BEFORE_DIR)/rtl/bta.f); do \
+	    git show $(FAULTS_BEFORE):$$file > $(FAULTS_BEFORE_DIR)/$$file \
+	        || { echo "bench-faults-before: no $$file at $(FAULTS_BEFORE)" >&2; exit 1; }; \
+	done
+	@wrong=""; \
+	rtl=$$(sed -e 's@//.*@@' -e 's@^rtl/@$(FAULTS_BEFORE_DIR)/rtl/@' $(FAULTS_BEFORE_DIR)/rtl/bta.f); \
+	for entry in $(BENCH_FAULTS_RUNS); do \
+	    bench=$${entry%%:*}; rest=$${entry#*:}; rows=$${rest%%:*}; run=$${rest#*:}; \
+	    log=$(FAULTS_BEFORE_DIR)/$$bench.rows$$rows.$$run.log; \
+	    case $$bench in \
+	        reset_read) message='$(FAULTS_MESSAGE_reset_read)' ;; \
+	        *)          message='$(FAULTS_MESSAGE_node_stream)' ;; \
+	    esac; \
+	    if $(BENCH_SIM) -DBTA_ROWS=$$rows $$rtl $(FAULTS_OTHER_SRC) \
+	           bench/bta_$${bench}_tb.sv --top bta_$${bench}_tb $$(echo +$$run | sed 's/+/ +/g') \
+	           +period_ns=0.68965 > $$log 2>&1; then \
+	        echo "bench-faults-before: $$bench ROWS=$$rows $$run passed on $(FAULTS_BEFORE)" >&2; \
+	        wrong="$$wrong $$bench:$$rows:$$run"; \
+	    elif tail -1 $$log | grep -qx 'BENCH PASS' || ! grep -q "$$message" $$log; then \
+	        tail -5 $$log; \
+	        echo "bench-faults-before: $$bench ROWS=$$rows $$run did not fail on its message" >&2; \
+	        wrong="$$wrong $$bench:$$rows:$$run"; \
+	    else \
+	        echo "$$bench ROWS=$$rows $$run failed: $$(grep -h -m 1 -o "$$message" $$log)"; \
+	    fi; \
+	done; \
+	test -z "$$wrong" || { echo "bench-faults-before: not failed as intended:$$wrong" >&2; exit 1; }; \
+	echo "bench-faults-before: both benches failed on the RTL of $(FAULTS_BEFORE) as intended"
