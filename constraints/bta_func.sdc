@@ -209,9 +209,11 @@ set_max_delay $core_period -ignore_clock_latency \
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 
 # clk to clk_reg carries the acknowledge into its synchronizer and the held
-# read data into the reg_rdata register. That register loads on the clk_reg
-# edge where the synchronized acknowledge rises, two clk_reg cycles after the
-# data settled, so one core period is a loose bound for both.
+# read data into the reg_rdata register. The core's hold register loads only
+# in the cycle that raises the acknowledge, never during a core reset, and
+# the reg_rdata register loads on the clk_reg edge where the synchronized
+# acknowledge rises, two clk_reg cycles after the data settled. One core
+# period is a loose bound for both.
 set_max_delay $core_period -ignore_clock_latency \
     -from [get_clocks clk] -to [get_clocks clk_reg]
 # Asynchronous clocks, as above.

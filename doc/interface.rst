@@ -198,8 +198,9 @@ accepted later never keep it from starting. With ``ROWS`` = 2 or 3 a
 displaced read can make results of two rows ready in one cycle, and the
 later one waits in its buffer, so there the 18 cycles are a minimum. With
 credits returned at once and no writes, a stream of nodes takes 64 cycles
-per node, with no gap between nodes. With ``ROWS`` = 2 or 3 lane k gives its result in cycle
-n + 28 + k and a node takes 32 cycles.
+per node, with no gap between nodes. With ``ROWS`` = 2 or 3 lane k gives its
+result in cycle n + 28 + k, and a stream of nodes takes 32 cycles per node,
+with no gap between nodes.
 
 Inside the block the 18 cycles run through the ray row, its result buffer and
 the output register. The table counts the ray-state read as cycle 1, and a

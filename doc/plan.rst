@@ -246,6 +246,15 @@ the 5-bit group and the 20-bit write snapshot of each queued node, 41 bits
 for each of the 64 entries (2,624 flops), are held in flops beside the queue
 macros. They are in the synthesized netlist from which the outline is taken.
 
+The queue macros are single-port, and a stream of arriving nodes writes them
+in every cycle. A read of the queue head for a free node buffer therefore
+takes the port, and the node in the pin register waits in a write buffer of
+one entry at one row and two at two or three rows, which is written to the
+macros in the following cycles. A stream fills the queue within about 66
+cycles, in which a node buffer frees at most twice at one row and three
+times at two or three rows, so only the last of those reads waits for the
+end of the stream, within the slack of its node buffer.
+
 Each bank has a write queue of four entries (``QUEUE_DEPTH``) in acceptance
 order, with an update ahead of a load accepted in the same cycle. The ray
 load and the tmax update held at the pins move to the channel registers
@@ -329,7 +338,9 @@ The two clocks are asynchronous. The register port crosses by a four-phase
 request/acknowledge pair, each bit through a two-flop synchronizer. The request
 bundle is held on the ``clk_reg`` side until the acknowledge returns, and the
 read data is held on the core side until the request falls, so both bundles
-are qualified crossings. ``reg_rdata`` is driven from a ``clk_reg`` register.
+are qualified crossings. The core's hold register loads only on an access
+out of core reset, so a core reset does not change the word that an
+acknowledge already under way carries. ``reg_rdata`` is driven from a ``clk_reg`` register.
 
 The clock enters at the north centre. Its trunk runs on M5 and M6 to the leaf
 buffers and clock gates near the registers. The skew target is 60 ps over

@@ -34,6 +34,12 @@ module bta_node_queue #(
     localparam ENTRIES    = 64;
     localparam META_WIDTH = 41;
 
+    // Nodes that wait for the memory port while a queued node is read. A
+    // stream of arrivals writes the port in every cycle, and it can last no
+    // longer than the queue takes to fill, which is one node read at one row
+    // and two at two or three rows, within the slack of a node buffer.
+    localparam BUFFER_ENTRIES = (ROWS == 1) ? 1 : 2;
+
     // ------------------------------------------------------------------------
     // Pin register
     // ------------------------------------------------------------------------
@@ -74,18 +80,29 @@ module bta_node_queue #(
 
     reg [6:0] memory_count_q;
     reg [5:0] write_ptr_q;
+    reg [5:0] fill_ptr_q;
     reg [5:0] read_ptr_q;
     reg       load_ptr_q;
     reg [1:0] loading_q;
     reg       pop_q;
+    reg [1:0] buffered_q;
 
     // A node passes the memory when nothing older is queued and a node
-    // buffer is free. The pop read waits for a cycle without a write.
-    wire can_load   = buffer_free[load_ptr_q] & ~loading_q[load_ptr_q];
-    wire bypass     = pin_valid_q & (memory_count_q == 7'd0) & can_load & ~pop_q;
-    wire pop        = ~pin_valid_q & (memory_count_q != 7'd0) & can_load;
-    wire store      = pin_valid_q & ~bypass;
-    wire leave      = bypass | pop;
+    // buffer is free. A pop reads the oldest entry once its write has been
+    // issued, and the node in the pin register then waits in the write
+    // buffer. The buffer's writes take every cycle without a pop.
+    wire buffer_any  = buffered_q != 2'd0;
+    wire buffer_full = buffered_q == BUFFER_ENTRIES;
+    wire readable    = memory_count_q != {5'd0, buffered_q};
+
+    wire can_load = buffer_free[load_ptr_q] & ~loading_q[load_ptr_q];
+    wire bypass   = pin_valid_q & (memory_count_q == 7'd0) & can_load & ~pop_q;
+    wire pop      = readable & can_load & ~(pin_valid_q & buffer_full);
+    wire store    = pin_valid_q & ~bypass;
+    wire write    = ~pop & (buffer_any | store);
+    wire drain    = write & buffer_any;
+    wire push     = store & (pop | buffer_any);
+    wire leave    = bypass | pop;
 
     // Nodes accepted and not yet sent to a node buffer, after this cycle
     wire [6:0] base = memory_count_q + {6'd0, pin_valid_q} - {6'd0, leave};
@@ -107,19 +124,23 @@ module bta_node_queue #(
             pin_valid_q    <= 1'b0;
             memory_count_q <= 7'd0;
             write_ptr_q    <= 6'd0;
+            fill_ptr_q     <= 6'd0;
             read_ptr_q     <= 6'd0;
             load_ptr_q     <= 1'b0;
             loading_q      <= 2'b00;
             pop_q          <= 1'b0;
+            buffered_q     <= 2'd0;
         end else begin
             ready_q        <= ready_next;
             port_ready_q   <= ready_next;
             pin_valid_q    <= accept;
             memory_count_q <= memory_count_q + {6'd0, store} - {6'd0, pop};
             write_ptr_q    <= write_ptr_q + {5'd0, store};
+            fill_ptr_q     <= fill_ptr_q + {5'd0, write};
             read_ptr_q     <= read_ptr_q + {5'd0, pop};
             load_ptr_q     <= load_ptr_q ^ leave;
             pop_q          <= pop;
+            buffered_q     <= buffered_q + {1'b0, push} - {1'b0, drain};
             if (leave)
                 loading_q[load_ptr_q] <= 1'b1;
             if (bus_valid_q)
@@ -160,6 +181,67 @@ module bta_node_queue #(
     endgenerate
 
     // ------------------------------------------------------------------------
+    // Write buffer
+    // ------------------------------------------------------------------------
+
+    // The entry at the buffer's input takes every node in the pin register,
+    // as the metadata entries do. When the buffer is full that entry is the
+    // one written to the memory in the same cycle.
+    wire [511:0] buffer_head;
+
+    generate
+        if (BUFFER_ENTRIES == 1) begin : g_buffer
+            reg  [511:0] data_q;
+            wire         data_clk;
+
+            bta_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (pin_valid_q),
+                .test_enable (scan_en),
+                .gated_clk   (data_clk)
+            );
+
+            always @(posedge data_clk)
+                data_q <= pin_data_q;
+
+            assign buffer_head = data_q;
+        end else begin : g_buffer
+            reg           in_q;
+            reg           out_q;
+            wire [1023:0] entries;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    in_q  <= 1'b0;
+                    out_q <= 1'b0;
+                end else begin
+                    in_q  <= in_q ^ push;
+                    out_q <= out_q ^ drain;
+                end
+            end
+
+            for (entry = 0; entry < 2; entry = entry + 1) begin : g_entry
+                reg  [511:0] data_q;
+                wire         data_clk;
+
+                bta_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (pin_valid_q & (in_q == entry)),
+                    .test_enable (scan_en),
+                    .gated_clk   (data_clk)
+                );
+
+                always @(posedge data_clk)
+                    data_q <= pin_data_q;
+
+                assign entries[512 * entry +: 512] = data_q;
+            end
+
+            assign buffer_head = out_q ? entries[1023:512] : entries[511:0];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Memory port
     // ------------------------------------------------------------------------
 
@@ -175,13 +257,13 @@ module bta_node_queue #(
 
     bta_clock_gate u_mem_gate (
         .clk         (clk),
-        .enable      (pin_valid_q),
+        .enable      (pin_valid_q | buffer_any),
         .test_enable (scan_en),
         .gated_clk   (mem_clk)
     );
 
     always @(posedge mem_clk) begin
-        mem_data_q <= pin_data_q;
+        mem_data_q <= buffer_any ? buffer_head : pin_data_q;
         mem_meta_q <= pin_meta;
     end
 
@@ -191,14 +273,14 @@ module bta_node_queue #(
             mem_we_q     <= 1'b0;
             mem_bypass_q <= 1'b0;
         end else begin
-            mem_ce_q     <= store | pop;
-            mem_we_q     <= store;
+            mem_ce_q     <= write | pop;
+            mem_we_q     <= write;
             mem_bypass_q <= bypass;
         end
     end
 
     always @(posedge clk) begin
-        mem_addr_q <= store ? write_ptr_q : read_ptr_q;
+        mem_addr_q <= write ? fill_ptr_q : read_ptr_q;
         mem_buf_q  <= load_ptr_q;
     end
 

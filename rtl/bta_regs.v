@@ -130,7 +130,10 @@ module bta_regs (
     reg [31:0] hold_q;
     reg [31:0] read_value;
 
-    wire access = request_synced & ~core_ack_q;
+    // The core reset clears the acknowledge while the request may still be
+    // up, so the reset term keeps the access, and the hold register with it,
+    // off until the reset ends.
+    wire access = rst_n & request_synced & ~core_ack_q;
     wire write  = access & bundle_write_q;
 
     // Writes on their way to the ray-state macros hold idle low. The gate
@@ -168,8 +171,8 @@ module bta_regs (
         end
     end
 
-    // The hold register has no reset, so a read that completes across a
-    // core reset still returns stable data.
+    // The hold register has no reset and loads only on an access, so a read
+    // that completes across a core reset returns the word read before it.
     wire hold_clk;
 
     bta_clock_gate u_hold_gate (

@@ -74,7 +74,7 @@ reason = "request bundle held on clk_reg from capture until the acknowledge retu
 scheme = "qualified"
 from   = ["u_regs.hold_q"]
 to     = ["u_regs.rdata_q"]
-reason = "read data held in the core until the request falls, loaded into the clk_reg read register on the edge where the synchronized acknowledge rises"
+reason = "read data loaded in the core only by an access out of core reset and held until the request falls, or until a core reset of the minimum length ends with the request still up, loaded into the clk_reg read register on the edge where the synchronized acknowledge rises"
 
 # ============================================================================
 # Structure
