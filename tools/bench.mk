@@ -346,3 +346,82 @@ bench-faults-before:
 	done; \
 	test -z "$$wrong" || { echo "bench-faults-before: not failed as intended:$$wrong" >&2; exit 1; }; \
 	echo "bench-faults-before: both benches failed on the RTL of $(FAULTS_BEFORE) as intended"
+
+# ============================================================================
+# Node queue unit
+# ============================================================================
+
+# The bench drives bta_node_queue alone and checks every load against the
+# nodes accepted, node_ready against the nodes held, and the snapshot and
+# capacity cases. An entry is ROWS:free mode:seed. The sequencer mode frees
+# node buffers at the read sequencer's rate, the fast mode quicker, so that
+# reads wait for the write buffer. Each run must end with BENCH PASS and
+# print its summary. The faulty copy writes the pin register's data to the
+# macros in place of the write buffer's head, and every run on it must fail
+# on a data mismatch.
+BENCH_NODE_QUEUE_SRC  = rtl/bta_clock_gate.v rtl/bta_sram_node.v macros/fakeram7_64x256.v $(BENCH_CELLS) \
+                        bench/bta_node_queue_tb.sv
+BENCH_NODE_QUEUE_RUNS := 1:sequencer:1 1:fast:2 2:sequencer:3 2:fast:4 3:sequencer:5 3:fast:6
+NODE_QUEUE_BAD_DIR    := $(BENCH_DIR)/node_queue_bad
+NODE_QUEUE_BAD_FROM   := mem_data_q <= buffer_any ? buffer_head : pin_data_q;
+NODE_QUEUE_BAD_TO     := mem_data_q <= pin_data_q;
+
+.PHONY: bench-node-queue bench-node-queue-bad
+
+# Runs every entry on the given copy of the node queue and keeps the logs.
+# $(1) node queue source, $(2) log prefix
+define run_node_queue
+for entry in $(BENCH_NODE_QUEUE_RUNS); do \
+    rows=$${entry%%:*}; rest=$${entry#*:}; mode=$${rest%%:*}; seed=$${rest#*:}; \
+    log=$(2).rows$$rows.$$mode.seed$$seed.log; \
+    start=$$(date +%s); \
+    $(BENCH_SIM) -DBTA_ROWS=$$rows $(1) $(BENCH_NODE_QUEUE_SRC) --top bta_node_queue_tb \
+        +free=$$mode +seed=$$seed > $$log 2>&1; \
+    echo $$? > $$log.rc; echo $$(( $$(date +%s) - start )) > $$log.time; \
+done
+endef
+
+bench-node-queue:
+	@mkdir -p $(BENCH_DIR)
+	@$(call run_node_queue,rtl/bta_node_queue.v,$(BENCH_DIR)/node_queue)
+	@failed=""; \
+	for entry in $(BENCH_NODE_QUEUE_RUNS); do \
+	    rows=$${entry%%:*}; rest=$${entry#*:}; mode=$${rest%%:*}; seed=$${rest#*:}; \
+	    log=$(BENCH_DIR)/node_queue.rows$$rows.$$mode.seed$$seed.log; \
+	    if [ "$$(cat $$log.rc)" = 0 ] && tail -1 $$log | grep -qx 'BENCH PASS' \
+	       && grep -q '^node-queue: ROWS [0-9] seed [0-9]* [a-z]*: ' $$log; then \
+	        echo "ROWS=$$rows $$mode seed $$seed: BENCH PASS in $$(cat $$log.time) s"; \
+	        grep -h '^node-queue: ROWS [0-9] seed' $$log; \
+	    else \
+	        grep -h -m 3 -E '^(ERROR|FATAL)' $$log; \
+	        echo "bench-node-queue: ROWS=$$rows $$mode seed $$seed did not pass, see $$log" >&2; \
+	        failed="$$failed $$entry"; \
+	    fi; \
+	done; \
+	test -z "$$failed" || { echo "bench-node-queue: failed:$$failed" >&2; exit 1; }
+
+bench-node-queue-bad:
+	@mkdir -p $(NODE_QUEUE_BAD_DIR)
+	@sed -e 's/$(NODE_QUEUE_BAD_FROM)/$(NODE_QUEUE_BAD_TO)/' rtl/bta_node_queue.v \
+	    > $(NODE_QUEUE_BAD_DIR)/bta_node_queue.v; \
+	if cmp -s rtl/bta_node_queue.v $(NODE_QUEUE_BAD_DIR)/bta_node_queue.v \
+	   || ! grep -qF '$(NODE_QUEUE_BAD_TO)' $(NODE_QUEUE_BAD_DIR)/bta_node_queue.v; then \
+	    echo "bench-node-queue-bad: data register line not found in rtl/bta_node_queue.v" >&2; exit 1; fi
+	@$(call run_node_queue,$(NODE_QUEUE_BAD_DIR)/bta_node_queue.v,$(NODE_QUEUE_BAD_DIR)/run)
+	@wrong=""; \
+	for entry in $(BENCH_NODE_QUEUE_RUNS); do \
+	    rows=$${entry%%:*}; rest=$${entry#*:}; mode=$${rest%%:*}; seed=$${rest#*:}; \
+	    log=$(NODE_QUEUE_BAD_DIR)/run.rows$$rows.$$mode.seed$$seed.log; \
+	    if [ "$$(cat $$log.rc)" = 0 ] || tail -1 $$log | grep -qx 'BENCH PASS'; then \
+	        echo "bench-node-queue-bad: ROWS=$$rows $$mode seed $$seed passed on the faulty copy" >&2; \
+	        wrong="$$wrong $$entry"; \
+	    elif ! grep -q '^ERROR: .*node-queue: cycle [0-9]*: data mismatch on row' $$log; then \
+	        grep -h -m 3 -E '^(ERROR|FATAL)' $$log; \
+	        echo "bench-node-queue-bad: ROWS=$$rows $$mode seed $$seed failed, but not on a data mismatch" >&2; \
+	        wrong="$$wrong $$entry"; \
+	    else \
+	        echo "ROWS=$$rows $$mode seed $$seed failed in $$(cat $$log.time) s: $$(grep -h -m 1 -o 'node-queue: cycle [0-9]*: data mismatch.*' $$log)"; \
+	    fi; \
+	done; \
+	test -z "$$wrong" || { echo "bench-node-queue-bad: not failed as intended:$$wrong" >&2; exit 1; }; \
+	echo "bench-node-queue-bad: every run failed on a data mismatch as intended"
