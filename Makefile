@@ -271,7 +271,7 @@ check-bad-spef: handoff-views
 # Continuous integration
 # ============================================================================
 
-TEST_STEPS := model vectors design-variant bench-signoff bench-rows bench-queues bench-queues-bad bench-gating bench-gating-bad bench-two-cycle bench-two-cycle-bad bench-faults bench-faults-before bench-xbar-bad bench-queue-proof bench-queue-proof-bad proofs equivalence-every-cycle place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack spare-report check-bad-spares reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff-views check-bad-handoff check-bad-handoff-signoff check-bad-spef check-bad-power
+TEST_STEPS := model vectors design-variant bench-signoff bench-rows bench-queues bench-queues-bad bench-gating bench-gating-bad bench-two-cycle bench-two-cycle-bad bench-faults bench-faults-before bench-node-queue bench-node-queue-bad bench-xbar-bad bench-queue-proof bench-queue-proof-bad proofs equivalence-every-cycle place check-floorplan check-bad dfm vt-share early-signoff equivalence-place final route-slack spare-report check-bad-spares reset-timing check-bad-route check-bad-reset check-bad-clock scan-shift scan-shift-bad scan-shift-final xcheck-all xcheck-bad equivalence-final check-handoff-views check-bad-handoff check-bad-handoff-signoff check-bad-spef check-bad-power
 
 test:
 	@passed=0; failed=0; names=""; \
