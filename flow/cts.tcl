@@ -442,6 +442,201 @@ if {[llength $short_cells] > 0} {
     detailed_placement
 }
 puts "clock cells above x4 on rows under $short_row_um um after the tree: [llength $short_cells], split"
+
+# ============================================================================
+# Clock cells along the rails
+# ============================================================================
+
+# Run r25 failed IR on VDD at 2.97% where the gated-branch roots of the
+# row's child lanes stood side by side: drive 62 of clock cells above x4 on
+# 5.4 um of one rail, which the M1 and M2 rails carry between two M5 stubs.
+# Each such cell is moved, nearest first within 10 um, until no rail holds
+# more than 24 of drive within half a stub pitch of any cell's centre.
+set rail_window_um 2.688
+set rail_drive_cap 24.0
+
+proc spread_cells {} {
+    set cells {}
+    foreach net [clock_network_nets] {
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm getIoType] eq "INPUT" && [is_clock_cell $master] && ![string match ICG* $master] &&
+                [drive $master] > 4} {
+                lappend cells $inst
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+proc rail_load {rail x skip} {
+    set load 0.0
+    if {[dict exists $::rail_cells $rail]} {
+        foreach item [dict get $::rail_cells $rail] {
+            lassign $item inst centre strength
+            if {$inst ne $skip && abs($centre - $x) <= $::rail_window} {
+                set load [expr {$load + $strength}]
+            }
+        }
+    }
+    return $load
+}
+
+# Most drive within the window of the cell, or of any clock cell that it
+# would stand beside, with the cell at x and y
+proc place_load {inst x y} {
+    set width    [[$inst getMaster] getWidth]
+    set height   [[$inst getMaster] getHeight]
+    set centre   [expr {$x + $width / 2}]
+    set strength [drive [[$inst getMaster] getName]]
+    set most 0.0
+    foreach rail [list $y [expr {$y + $height}]] {
+        set most [expr {max($most, [rail_load $rail $centre $inst] + $strength)}]
+        if {![dict exists $::rail_cells $rail]} {
+            continue
+        }
+        foreach item [dict get $::rail_cells $rail] {
+            lassign $item other other_centre
+            if {$other ne $inst && abs($other_centre - $centre) <= 2 * $::rail_window} {
+                set load [rail_load $rail $other_centre $inst]
+                if {abs($other_centre - $centre) <= $::rail_window} {
+                    set load [expr {$load + $strength}]
+                }
+                set most [expr {max($most, $load)}]
+            }
+        }
+    }
+    return $most
+}
+
+proc rail_peak {inst} {
+    set box      [$inst getBBox]
+    set centre   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set strength [drive [[$inst getMaster] getName]]
+    return [expr {max([rail_load [$box yMin] $centre $inst], [rail_load [$box yMax] $centre $inst]) + $strength}]
+}
+
+proc rail_add {inst sign} {
+    set box      [$inst getBBox]
+    set centre   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set strength [drive [[$inst getMaster] getName]]
+    foreach rail [list [$box yMin] [$box yMax]] {
+        if {$sign > 0} {
+            dict lappend ::rail_cells $rail [list $inst $centre $strength]
+        } else {
+            set kept {}
+            foreach item [dict get $::rail_cells $rail] {
+                if {[lindex $item 0] ne $inst} {
+                    lappend kept $item
+                }
+            }
+            dict set ::rail_cells $rail $kept
+        }
+    }
+}
+
+proc spread_site {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set site  $::site_width
+    set reach [dbu 10.0]
+    set best  ""
+    foreach row_y $::row_ys {
+        if {abs($row_y - $y) > $reach} {
+            continue
+        }
+        set taken [lsort -integer -index 0 [dict get $::occupied $row_y]]
+        foreach span [dict get $::rows_at $row_y] {
+            lassign $span low high
+            if {[microns [expr {$high - $low}]] < $::short_row_um || $high < $x - $reach || $low > $x + $reach} {
+                continue
+            }
+            set start $low
+            foreach cell [concat $taken [list [list $high $high]]] {
+                lassign $cell cell_low cell_high
+                if {$cell_high <= $start || $cell_low < $low} {
+                    continue
+                }
+                set gap_low  [expr {$start + 2 * $site}]
+                set gap_high [expr {min($cell_low, $high) - 2 * $site - $width}]
+                if {$gap_high >= $gap_low && $gap_high >= $x - $reach && $gap_low <= $x + $reach} {
+                    for {set step -10} {$step <= 10} {incr step} {
+                        set spot [expr {min(max($x + $step * [dbu 1.0], $gap_low), $gap_high)}]
+                        set spot [expr {$low + (($spot - $low + $site - 1) / $site) * $site}]
+                        if {$spot > $gap_high} {
+                            continue
+                        }
+                        set cost [expr {abs($spot - $x) + abs($row_y - $y)}]
+                        if {($best eq "" || $cost < [lindex $best 0]) && [place_load $inst $spot $row_y] <= $::rail_drive_cap} {
+                            set best [list $cost $spot $row_y]
+                        }
+                    }
+                }
+                set start [expr {max($start, $cell_high)}]
+                if {$start >= $high} {
+                    break
+                }
+            }
+        }
+    }
+    return $best
+}
+
+set rail_window [dbu $rail_window_um]
+set occupied [dict create]
+foreach row_y $row_ys {
+    dict set occupied $row_y {}
+}
+foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [dict exists $occupied [$box yMin]]} {
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set rail_cells [dict create]
+set spread_list [spread_cells]
+foreach inst $spread_list {
+    rail_add $inst 1
+}
+proc over_cap {} {
+    set over {}
+    foreach inst $::spread_list {
+        set load [rail_peak $inst]
+        if {$load > $::rail_drive_cap} {
+            lappend over [list $load $inst]
+        }
+    }
+    return [lsort -real -decreasing -index 0 $over]
+}
+
+set over [over_cap]
+set first_over [llength $over]
+set most [expr {$first_over > 0 ? [lindex $over 0 0] : 0}]
+set spread 0
+for {set pass 0} {$pass < 6 && [llength $over] > 0} {incr pass} {
+    foreach item $over {
+        set inst [lindex $item 1]
+        if {[rail_peak $inst] <= $rail_drive_cap} {
+            continue
+        }
+        set box  [$inst getBBox]
+        set spot [spread_site $inst [$box xMin] [$box yMin]]
+        if {$spot eq ""} {
+            continue
+        }
+        lassign $spot cost spot_x spot_y
+        rail_add $inst -1
+        $inst setOrient [dict get $row_orients $spot_y]
+        $inst setLocation $spot_x $spot_y
+        rail_add $inst 1
+        dict lappend occupied $spot_y [list $spot_x [expr {$spot_x + [[$inst getMaster] getWidth]}]]
+        incr spread
+    }
+    set over [over_cap]
+}
+estimate_parasitics -placement
+puts [format "clock cells above x4 along the rails: %d over a drive of %.0f (most %.0f), %d moves in %d passes, %d over after (most %.0f)" \
+    $first_over $rail_drive_cap $most $spread $pass [llength $over] [expr {[llength $over] > 0 ? [lindex $over 0 0] : 0}]]
 set held_cells {}
 foreach net [clock_network_nets] {
     foreach iterm [$net getITerms] {
