@@ -204,8 +204,12 @@ proc split_scan_en_net {net driver_x driver_y} {
 
 # Mends each tree net over the target by one step. Its driver moves to the
 # centre of its loads when it stands more than 10 um off it, as it does once
-# the clock gates among its loads have moved, and is sized up otherwise.
+# the clock gates among its loads have moved, and is sized up otherwise. A
+# driver moves once only: where the centre lies over a macro, legalization
+# puts it back, and the next round must size it or split its net instead.
 # Returns how many drivers were changed.
+set scan_en_moved [dict create]
+
 proc mend_scan_en_tree {} {
     set changed 0
     foreach net [scan_en_nets] {
@@ -234,7 +238,8 @@ proc mend_scan_en_tree {} {
         set step [lsearch -exact $::scan_en_sizes $base]
         set kept [$driver isDoNotTouch]
         $driver setDoNotTouch 0
-        if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 10.0]} {
+        if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 10.0] && ![dict exists $::scan_en_moved [$driver getName]]} {
+            dict set ::scan_en_moved [$driver getName] 1
             $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] \
                 [expr {$y - [[$driver getMaster] getHeight] / 2}]
             incr changed
