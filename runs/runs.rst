@@ -9,8 +9,8 @@ Seiana-BTA ray box-test array: run records
 1 Runs
 ======
 
-Every run below was made at full size (18 macros) at 689.6 ps, but for r23
-and r24, which are timed at 625 ps, with the row
+Every run below was made at full size (18 macros) at 689.6 ps, but for the
+routed rows of r23 to r26, which are timed at 625 ps, with the row
 count that the table gives: r01 to r07 at two rows, which missed the planned
 size, and r08 on at one row, the value in range nearest it. r13 on are
 release 1.1, with 1,337 spare cells, which every cell count and area from
@@ -58,6 +58,10 @@ r22   1    e8f900f   release     +16.1    0        +6.9  n/a      pass  13,797  
 r23   1    19c1b0d   routed      -26.5    n/a      +6.2  n/a      0     14,157     69,117, 95,345
 r24   1    0848298   placement   +16.1    0        n/a   n/a      n/a   10,698     69,856, n/a
 r24   1    0848298   routed      +3.7     0        +5.7  n/a      0     14,113     69,856, 96,972
+r25   1    92370e7   routed      +7.6     0        +6.0  n/a      0     14,320     69,645, 97,889
+r25   1    92370e7   sign-off    +74.6    0        +5.5  n/a      pass  14,147     69,627, 97,889
+r26   1    91128f1   routed      +7.4     0        +5.0  n/a      0     14,322     69,645, 97,942
+r26   1    91128f1   sign-off    +68.0    0        +4.7  n/a      pass  14,149     69,627, 97,942
 ===== ==== ========= =========== ======== ======== ===== ======== ===== ========== =====================
 
 Area is the synthesized standard-cell area, and for r04 to r07 and r09 to
@@ -97,11 +101,15 @@ record and SRAM clock gating*, *Seiana-BTA run r20: release 2.0 layout
 and sign-off*, *Seiana-BTA run r21: DRC draws on the release 2.0 layout*
 and *Seiana-BTA run r22: release 2.0 sign-off*, and for release 3.0
 *Seiana-BTA run r23: endpoint profile at 625 ps and the first 3.0 flow*
-and *Seiana-BTA run r24: release 3.0 RTL and the first layout at 625 ps*. r22 rebuilt the layout of
+and *Seiana-BTA run r24: release 3.0 RTL and the first layout at 625 ps*,
+and for the mends of the register port and the node queue *Seiana-BTA runs
+r25 and r26: the register-port and node-queue mends*. r22 rebuilt the layout of
 r20 from a clean clone, with the same routed DEF. r15 rebuilt the
 layout of r13 from a clean clone, with the same routed DEF. r12 rebuilt the layout of r11 from a clean
 clone, with the same routed DEF, and ran the command with its release bars. r07
 starts from the placement of r06, and r09 from that of r08. The sign-off command keeps the
 main figures of the last recorded whole run of each configuration (``bta``,
-now run r20, and ``bta_eco``, run r16) in ``runs/signoff.csv``, which it
-writes itself.
+now run r26, ``bta_1600``, run r26, and ``bta_eco``, run r16) in
+``runs/signoff.csv``, which it writes itself. The r25 sign-off row is the
+command's ``bta`` run, which failed its IR check, and the r26 one the
+``bta`` run that passed; ``bta_1600`` read +3.4 ps at 625 ps on r26.
