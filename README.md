@@ -34,7 +34,7 @@ drc-samples`) and checked 384 of the 432 windows; run r22 rebuilt the
 layout from a clean clone with the same routed DEF and ran `make signoff`
 with the command's release bars (SIGNOFF PASS, 29 passed, the record 16
 of 16, and the 13 own checks). The release note is
-`doc/release.rst`. `signoff/pending` is empty.
+`doc/release.rst`. `signoff/pending` was empty for it.
 
 **Release 3.0, the 1.6 GHz speed grade, is in progress on this branch and
 not signed off.** Release 3.0 is one netlist and one layout for two parts:
@@ -43,11 +43,29 @@ configuration, with its own locked limits, at 1.6 GHz (625.0 ps at SS). The
 RTL now has six two-cycle per-ray stages with their proofs, faster slab,
 interval and sort structures, and retimed control in the ray store and
 node queue; the flow aims at 625 ps from synthesis on, inside release 2.0's
-outline. The figures so far are in runs r23 and r24, and the open items
+outline. The figures so far are in runs r23 to r26, and the open items
 below say what is still missing. Until release 3.0 is signed off, release
 2.0 (commit e8f900f) is the signed-off release, and its figures are the
 ones in the targets table. Release 2.0 is rebuilt from its commit as the
 next section says.
+
+**Two faults of release 2.0 are mended in the RTL of commit 4501d8d and
+laid out again in runs r25 and r26.** A register read whose acknowledge had
+already left the core returned the reset state's word when `rst_n` fell
+before `reg_rdata` was loaded, and the node queue read no queued node
+while nodes arrived in consecutive cycles, so a row idled between nodes
+(up to 15 cycles at one row and 48 at two or three rows). `make
+bench-faults` runs a bench for each, which passes on the mended RTL, and
+`make bench-faults-before` shows each failing on the RTL before the mends.
+Release 2.0 (commit e8f900f) still carries both faults. Run r26 laid out the mended RTL with commit 91128f1's flow, which adds a
+rule that spreads clock cells above x4 along the power rails after run
+r25's layout failed the IR check at 1.45 GHz (2.97%). The sign-off
+command's `bta` run with `--record` gave SIGNOFF PASS (28 passed), with
+setup +68.0 ps at SS, hold +4.7 ps at FF, 92.38 mW and an IR drop of 2.12%,
+and its `bta_1600` run at 1.6 GHz gave SIGNOFF PASS too, with setup +3.4 ps
+at SS, 96.89 mW and 2.33%. The own clock report still misses the
+insertion aim (listed below), so that layout is not signed off, and release
+2.0 remains the signed-off release.
 
 The row count (`ROWS`, 1 to 3) is the size parameter; one row, the value in
 range nearest the planned 84,000 cells, is the default. The die is 231.660
@@ -86,17 +104,17 @@ Still open, outside the sign-off command's bars:
 - Two mutants survive: the crossbar select of release 1.2, which the sign-off simulator maps back onto the right bank, and a write-queue load select that matters only with four writes waiting in a bank, which no bench run reaches (run r20).
 - Operand isolation of empty child lanes was estimated at 0.9 to 2.8 mW and not made, because the estimate spans a factor of three (run r19).
 - The spare set is 1,337 cells, 1.51% of the placed cells, against about 1%: 89 clusters are needed for every cell to lie within about 15 um of one, and each holds the 15 cells of the specified mix.
-- Run r19's layout failed the command's IR check (2.67% on VSS at the end of a short row between two macros, with a BUFx12 leaf there) and its slew check (325.7 ps at a `scan_en` buffer); release 2.0's layout passed both, and from release 3.0 on the flow keeps clock cells above x4 off rows under 20 um and repairs the `scan_en` tree with `scan_en` released, against 320 ps over the estimate's margin (run r24).
+- Run r19's layout failed the command's IR check (2.67% on VSS at the end of a short row between two macros, with a BUFx12 leaf there) and its slew check (325.7 ps at a `scan_en` buffer); release 2.0's layout passed both, and from release 3.0 on the flow keeps clock cells above x4 off rows under 20 um and repairs the `scan_en` tree with `scan_en` released, against 320 ps over the estimate's margin (run r24); from run r26 on it also spreads clock cells above x4 along the power rails, after run r25's layout failed the IR check at 1.45 GHz with 2.97% at a row end beside a macro.
 - The insertion delay is aimed by an offset between the router's and the sign-off extraction (7.1 ps measured on r09); on r20 it read 7.3 ps.
 - The outline is sized before the scan swap, which takes placement to about 66% (design review D3).
 
-Open for release 3.0 (runs r23 and r24):
+Open for release 3.0 (runs r23 to r26):
 
-- Neither configuration has had a whole sign-off run on the 3.0 layout. The command's slack and electrical checks passed at 1.45 GHz (`bta`, +71.1 ps setup at SS, +5.4 ps hold at FF, clocks passed) and at 1.6 GHz (`bta_1600`, +5.8 ps setup, clocks passed) on the first routed 3.0 layout, and its power at 1.6 GHz read 97.13 mW, over the plan's 97 mW mark for operand isolation and the other power measures, which are not made yet; its IR check at 1.6 GHz failed with 3.12% on VDD at a BUFx4 of a gated branch's tree, against 2.5% (run r24); DRC, LVS, the mutant draw and coverage of the 3.0 RTL, the power and IR of both clocks, the hand-off package's sign-off part and the DRC draws of item 11 wait for it.
-- With the short-row rule's x4 leaf buffers the `clk` tree runs late: 412.9 ps mean insertion at SS on the router's extraction against its aim of 387.1 ps, and 58.3 ps of skew against 60 ps, on the layout that CI builds (run r24; the first r24 layout read 405.4 and 55.8 ps). The clock report's miss stands in `signoff/pending`.
+- Run r26 is the first whole sign-off run of both configurations on a 3.0 layout, that of commit 91128f1 with the mends: both gave SIGNOFF PASS with `--record`. The power at 1.6 GHz reads 96.89 mW, under the plan's 97 mW mark for operand isolation and the other power measures, which are therefore not made; r24's layout had read 97.13 mW. The seeded DRC draws over the 3.0 layout, the 3.0 hand-off package and the release run with the command's release bars are not made.
+- With the short-row rule's x4 leaf buffers the `clk` tree runs late: on run r26's layout 406.9 ps mean insertion at SS on the command's extraction against its aim of 380 ps within 5 ps (413.3 ps on the router's extraction), with 53.6 ps of skew (59.0 ps on the router's) against 60 ps. The clock report's miss stands in `signoff/pending`.
 - The other node buffer lies inside the origin subtract's two-cycle constraint. The proofs show that the held select keeps its value out; a glitch through the restructured logic is not covered by them.
 - The retimed control clocks the pin registers on every cycle with ready high; the flops read 0.96 mW more at 1.6 GHz than on run r23's layout of release 2.0's RTL (96.01 mW in all there, 97.13 mW on r24).
-- The queue proof and store miter that answer release 2.0's mutant 94 read release 2.0's ray store. On the 3.0 RTL the command's mutant check passes with two survivors: the crossbar select (mutant 20, caught only by the four-state run `make bench-xbar-bad`) and a new one in the retimed ray store's channel (mutant 103, the load's side select stuck at 1), which has no test yet (run r24).
+- The queue proof and store miter that answer release 2.0's mutant 94 read release 2.0's ray store. On the 3.0 RTL the command's mutant check passes with two survivors: the crossbar select (mutant 20, caught only by the four-state run `make bench-xbar-bad`) and a new one in the retimed ray store's channel (mutant 103, the load's side select stuck at 1), which has no test yet (runs r24 and r26).
 
 ## Targets and results
 
@@ -147,7 +165,9 @@ check, the sign-off command on the design, bench, mutants and coverage and
 on the 1.6 GHz grade's bench, the bench at ROWS = 2 and 3, the write-queue
 watch, the SRAM clock gating bench and the two-cycle stage bench with their
 faulty inputs, the four-state crossbar run, the write-queue proof with its
-faulty variant, the two-cycle stage proofs and the equivalence of the
+faulty variant, the register-read, node-stream and node queue benches with
+their runs on the RTL before the mends of commit 4501d8d and on a broken
+copy, the two-cycle stage proofs and the equivalence of the
 restructured slab, interval and sort stages, synthesis
 and the layout flow through routing, the ECO stage and GDS at full size,
 the floorplan, scan, DFM, Vt, clock, reset-timing and slack checks with
@@ -159,9 +179,12 @@ report checks' bad cases. The package's sign-off part and the power report
 need the whole sign-off run, so CI does not build them; `make signoff`
 does. A miss of the project's own clock report passes in CI only while
 `signoff/pending` lists it. It ends with a count of passed and failed
-steps (42 steps, 1,932 s of steps, about 32 minutes on 4 threads, in a
-clean-clone run of commit fe5b761; later commits change only the README
-and the run records).
+steps. A clean-clone run of commit 91128f1 with an empty HOME passed 46 of
+46 steps in 3,781 s of steps while two whole sign-off runs shared the
+machine; the four steps added with the mends took 156 s of it, and the last
+run on an otherwise idle machine took 1,932 s for the 42 steps of commit
+fe5b761. Later commits change only documents, the run records and the
+figures of the pending list.
 
 Required tools: the sign-off command `signoff`, which alone signs the design
 off, and the synthesis, place-and-route, simulation and equivalence tools
@@ -220,7 +243,7 @@ and shows each check failing on a bad input (`check-bad-handoff`,
 | `rtl/` | Verilog RTL, one module per file, file list `rtl/bta.f` |
 | `macros/` | behavioural models of the two SRAM macros |
 | `tb/` | self-checking testbench (release 1.2's, locked) |
-| `bench/` | SRAM clock gating and two-cycle stage benches around the testbench, the write-queue proof and store miter |
+| `bench/` | SRAM clock gating and two-cycle stage benches around the testbench, register reads across a core reset, node spacing and node queue benches, the write-queue proof and store miter |
 | `formal/` | proofs of the two-cycle stages and their assumptions, and equivalence of the restructured and retimed RTL |
 | `model/` | reference model, exact check and vector generator |
 | `tests/cases/` | box-test vectors generated by the model, and the hand-off, slack and power checks' bad cases |
